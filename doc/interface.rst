@@ -1,0 +1,357 @@
+Calpe-MPT interface
+===================
+
+Calpe-MPT is seen from outside through four FFT input streams, the sum-beam output stream, the steering bus, an AHB-Lite slave with an interrupt, two clocks with their resets, and the scan pins. This note gives every port and register, the reset behaviour of each clock domain, and the outcome wherever two requests can meet on one address or resource. The arithmetic behind the values is in the plan (Calpe-MPT plan, section Arithmetic).
+
+Ports
+-----
+
+All inputs are sampled on the rising edge of their clock. Outputs leave from registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Compute clock, 1.0625 GHz (941.176 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Compute reset, active low, asserted asynchronously
+   * - ``fftq_valid`` (q = 0..3)
+     - in
+     - 1
+     - clk
+     - Bin valid on quadrant q
+   * - ``fftq_first``
+     - in
+     - 1
+     - clk
+     - Subcarrier 0 of a symbol
+   * - ``fftq_last``
+     - in
+     - 1
+     - clk
+     - Subcarrier 1,023 of a symbol
+   * - ``fftq_data``
+     - in
+     - 24
+     - clk
+     - I in 23:12, Q in 11:0, two's complement
+   * - ``sum_valid``
+     - out
+     - 1
+     - clk
+     - Sum-beam bin valid
+   * - ``sum_first``
+     - out
+     - 1
+     - clk
+     - Subcarrier 0 of a played symbol
+   * - ``sum_last``
+     - out
+     - 1
+     - clk
+     - Subcarrier 1,023 of a played symbol
+   * - ``sum_data``
+     - out
+     - 32
+     - clk
+     - I in 31:16, Q in 15:0, two's complement
+   * - ``steer_valid``
+     - out
+     - 1
+     - clk
+     - One-cycle pulse, once per played symbol
+   * - ``steer_az``
+     - out
+     - 20
+     - clk
+     - Azimuth phase slope, two's complement, held between pulses
+   * - ``steer_el``
+     - out
+     - 20
+     - clk
+     - Elevation phase slope, two's complement, held between pulses
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - Fabric clock, 400 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - Fabric reset, active low, released synchronously to ``hclk``
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - hclk
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - hclk
+     - Interrupt, active-high level
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Test mode, 0 in functional mode
+   * - ``scan_in[8:0]``
+     - in
+     - 9
+     -
+     - Scan chain inputs (chains 0 to 7 on ``clk``, chain 8 on ``hclk``)
+   * - ``scan_out[8:0]``
+     - out
+     - 9
+     -
+     - Scan chain outputs, low in the RTL until chains are stitched
+
+``hburst`` and ``hprot`` are not ports, since the slave does not use them.
+
+FFT streams
+-----------
+
+Each stream carries one symbol as 1,024 bins on consecutive cycles, subcarrier k = 0 first. ``first`` is high with bin 0 and ``last`` with bin 1,023. Symbols are separated by at least 128 idle cycles (``valid`` low), so a quadrant delivers one symbol every 1,152 cycles at the full rate. The four first bins of one symbol may arrive up to 16 cycles apart, in any order.
+
+The following are framing errors. Each drops the whole symbol in all four quadrants, which is counted once in ``DROP_COUNT`` and sets ``STATUS.drop``:
+
+* ``first`` while the quadrant is inside a symbol,
+* ``last`` on any bin but 1,023, or bin 1,023 without ``last``,
+* a cycle without ``valid`` inside a symbol,
+* ``first`` after fewer than 128 idle cycles since the quadrant's previous ``last`` or stray bin,
+* first bins more than 16 cycles apart: a quadrant whose ``first`` is not seen within 16 cycles after the earliest one.
+
+A bin with ``valid`` outside a symbol and without ``first`` (a stray bin) is ignored. It is not counted, but it restarts the idle count of its quadrant. A quadrant stops writing its memories at its own first framing error and resumes at its next ``first``. A dropped symbol is not played and does not update the loop, and it restarts the warm-up (section Warm-up).
+
+Note that the idle count is a count of cycles with ``valid`` low, so a ``first`` exactly 128 cycles after a ``last`` follows 127 idle cycles and is an error, and one 129 cycles after it is accepted.
+
+Sum beam
+--------
+
+A symbol is ready when all four quadrants have taken its last bin without a framing error. Playback starts a fixed number of cycles later and gives ``sum_valid`` high for 1,024 consecutive cycles, subcarrier k = 0 first, with ``sum_first`` on k = 0 and ``sum_last`` on k = 1,023. ``sum_data`` is the sum beam times the conjugate of the summed weights. ``sum_first``, ``sum_last`` and ``sum_data`` are zero while ``sum_valid`` is low. There is no back-pressure: every accepted symbol is delivered at the input rate.
+
+Steering bus
+------------
+
+``steer_valid`` pulses for one cycle once for every played symbol, after the loop update of that symbol. ``steer_az`` and ``steer_el`` change only in the cycle of the pulse and hold in between. They carry the corrected slopes θ_az and θ_el. An axis whose stored slope has an uncorrectable error repeats its last good slope until software rewrites the word.
+
+The latency, from the cycle in which the last of the four last bins is at the ports to the ``steer_valid`` pulse, is at most 1,202 cycles.
+
+AHB-Lite slave
+--------------
+
+The slave accepts 32-bit word accesses at word-aligned addresses. Every access crosses into the compute domain, so a transfer takes several wait states (typically 6 to 8 ``hclk`` cycles with ``hreadyout`` low) before its OKAY response. The slave answers with a two-cycle ERROR response, and performs nothing, when:
+
+* the address is not in the register map, or ``haddr[1:0]`` is not zero,
+* ``hsize`` is not 3'b010,
+* the compute domain is in reset, as seen through the compute-in-reset flag (section Resets).
+
+Writes to read-only registers are ignored with an OKAY response. Reads of write-only fields return zero. ``htrans`` IDLE and BUSY get a zero-wait OKAY response. Only one access is in flight at a time. The master's ``hready`` qualifies the address phase as usual.
+
+``irq`` is high while any ``STATUS`` sticky bit is set whose bit in ``IRQ_ENABLE`` is set. It is synchronized into ``hclk`` and follows a change of either register within about five ``hclk`` cycles.
+
+Register map
+------------
+
+All registers are in the compute domain and are 32 bits wide. Unused bits read as zero. Reset values hold after a compute reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D50_5401
+     - Block identity and version
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x0000_0003
+     - 0 ``enable``, 1 ``loop_run``, 2 ``counter_clear`` (write 1 clears every counter, reads 0)
+   * - 0x008
+     - ``STATUS``
+     - RW1C / RO
+     - 0x0000_0000
+     - Sticky, write 1 to clear: 0 ``drop``, 1 ``low_power``, 2 ``ecc_corrected``, 3 ``ecc_uncorrectable``. Live, read-only: 7:4 ``bad`` (one per state word, order as ``ECC_INJECT.word``), 8 ``warm_up``
+   * - 0x00C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x0000_0000
+     - 3:0, one per sticky ``STATUS`` bit
+   * - 0x010
+     - ``PRBS_SEED``
+     - RW
+     - 0x0000_07FF
+     - 10:0 seed of the pilot sequence
+   * - 0x014
+     - ``PILOT_PHASE``
+     - RW
+     - 0x0000_0000
+     - 1:0 offset added to the input phase
+   * - 0x018
+     - ``LOOP_KP``
+     - RW
+     - 0x0000_0000
+     - 15:0 proportional gain, unsigned
+   * - 0x01C
+     - ``LOOP_KI``
+     - RW
+     - 0x0000_0000
+     - 15:0 integral gain, unsigned
+   * - 0x020
+     - ``POWER_MIN``
+     - RW
+     - 0x0000_0001
+     - 31:0 sum power threshold, compared with P[39:8]
+   * - 0x024
+     - ``SLOPE_AZ``
+     - RW
+     - 0x0000_0000
+     - 19:0 θ_az; reads sign-extended to 32 bits
+   * - 0x028
+     - ``SLOPE_EL``
+     - RW
+     - 0x0000_0000
+     - 19:0 θ_el; reads sign-extended
+   * - 0x02C
+     - ``INTEG_AZ``
+     - RW
+     - 0x0000_0000
+     - 31:0 v_az
+   * - 0x030
+     - ``INTEG_EL``
+     - RW
+     - 0x0000_0000
+     - 31:0 v_el
+   * - 0x034
+     - ``ERROR_AZ``
+     - RO
+     - 0x0000_0000
+     - 15:0 e_az of the last played symbol, Q1.15; reads sign-extended
+   * - 0x038
+     - ``ERROR_EL``
+     - RO
+     - 0x0000_0000
+     - 15:0 e_el, as ``ERROR_AZ``
+   * - 0x03C
+     - ``SYMBOL_COUNT``
+     - RO
+     - 0
+     - 31:0 played symbols, wraps
+   * - 0x040
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - 15:0 dropped symbols, wraps
+   * - 0x044
+     - ``LOW_POWER_COUNT``
+     - RO
+     - 0
+     - 15:0 played symbols whose errors were forced to zero, wraps
+   * - 0x048
+     - ``ECC_CORRECTED``
+     - RO
+     - 0
+     - 15:0 single errors corrected, wraps
+   * - 0x04C
+     - ``ECC_UNCORRECTABLE``
+     - RO
+     - 0
+     - 15:0 words newly marked bad, wraps
+   * - 0x050
+     - ``ECC_INJECT``
+     - WO
+     - 0
+     - 5:0 ``bit_a``, 13:8 ``bit_b``, 17:16 ``word`` (0 v_az, 1 v_el, 2 θ_az, 3 θ_el), 20 ``flip_a``, 21 ``flip_b``
+
+A write to ``ECC_INJECT`` inverts codeword bit ``bit_a`` if ``flip_a`` is set, and bit ``bit_b`` if ``flip_b`` is set, of the chosen word. A bit index beyond the codeword (39 bits for v, 26 for θ) flips nothing. The injection itself counts nothing. The next read of the word finds the error.
+
+``SYMBOL_COUNT`` counts each symbol that starts playback. ``LOW_POWER_COUNT`` counts each played symbol whose sum power was below the threshold or whose accumulators saturated (plan, section Angle errors). ``ECC_CORRECTED`` counts each single error found by any read, ``ECC_UNCORRECTABLE`` each word that goes from good to bad.
+
+Pilot phase and seed
+--------------------
+
+The compute domain keeps an input phase, a two-bit symbol count. It is latched at the earliest first bin of every symbol seen on the inputs, whether that symbol is later played, dropped or ignored, and it advances by one for the next symbol. The first symbol after the compute domain is armed has input phase 0. The phase in use for a symbol is (input phase + ``PILOT_PHASE``) mod 4, and it is latched with ``PRBS_SEED`` at the earliest first bin, so all four quadrants use one phase and one seed for the whole symbol.
+
+A write to ``PILOT_PHASE`` changes only the offset and never loads the running input phase, so software can correct the alignment at any time. A write to ``PILOT_PHASE`` or ``PRBS_SEED`` that lands inside a symbol takes effect at the next earliest first bin. A write to ``PILOT_PHASE`` restarts the warm-up from that next symbol on. Software can't tell from the ports which symbol a write reaches when it lands within a few cycles of an earliest first bin, so it should write inside a symbol.
+
+Warm-up
+-------
+
+After a compute reset, and after any dropped or ignored symbol, a ``PILOT_PHASE`` write, or a rising ``CONTROL.enable``, the next eight accepted symbols are played in warm-up: the extrapolation age d is forced to 0 and the loop holds, so v and θ do not change, while e is still computed and shown. The warm-up state is latched for each symbol when it is declared ready and travels with it, so a drop or write that occurs while a symbol is being played affects only later symbols. ``STATUS.warm_up`` is high while the next ready symbol would be played in warm-up.
+
+Loop state words
+----------------
+
+The four state words v_az, v_el, θ_az and θ_el are stored as SEC-DED codewords. Every read decodes and corrects: the loop update, the scrub, an AHB read and the steering output. A single error is corrected, written back in the same cycle and counted once. A double error marks the word bad, is counted once, and sets ``STATUS.ecc_uncorrectable``. The loop then holds that axis and the steering bus repeats its last good slope. A software write to a bad word stores the new value and clears the mark. A scrub reads all four words once every 1,152 cycles, whether or not symbols arrive.
+
+Where requests meet on one word, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Software write to a word, and the loop's write-back of that word in the same cycle or after the loop read it
+     - The software value stays. The loop's write-back of that word is cancelled, and the loop's other words are written as usual.
+   * - ``ECC_INJECT`` on a word between the loop's read and its write-back
+     - The write-back of that word is cancelled, so the injected error stays and is found by the next read.
+   * - Scrub and any other read of a word in the same cycle
+     - The word has one read port. The loop goes first, then software, then the scrub, which waits a cycle. An error found is counted once.
+   * - Software write and ``ECC_INJECT``
+     - Never simultaneous: the slave carries one access at a time.
+   * - Software read of a word during a loop update
+     - Returns the stored word before or after the update; which one is not fixed.
+
+Resets
+------
+
+The two resets are independent. Every register of a domain takes its reset value while its reset is low.
+
+``rst_n`` asserted alone, for any length down to one ``clk`` cycle:
+
+* every compute register, counter and loop state word returns to its reset value, the estimate memories are cleared by a 256-cycle sweep after the release, and the symbol memories hold stale data that is never played;
+* ``sum_valid`` and ``steer_valid`` stay low until a symbol has been received and played after the release;
+* the FFT inputs are ignored until the sweep has ended and a ``first`` arrives on any quadrant; all four quadrants are armed together at that ``first``, and a symbol that began before it is ignored and not counted;
+* the AHB slave answers ERROR to every access while the compute-in-reset flag is set, an access that was in flight when ``rst_n`` fell included, and the flag stays set for a few ``hclk`` cycles after the release; a write in flight either takes effect before the reset or is lost with it;
+* the fabric side keeps its state; ``irq`` falls once the cleared ``STATUS`` has crossed.
+
+``hresetn`` asserted alone:
+
+* the slave and the fabric half of the register bridge return to reset: ``hreadyout`` high, ``hresp`` OKAY, ``irq`` low, and no request in flight;
+* the compute domain runs on with its settings, counters, loop state and traffic;
+* a write that was in flight either takes effect or is dropped, and a read in flight is dropped; after the release the slave issues no new request until the compute half has answered the old one;
+* the first access after the release is taken in the first cycle and answered normally, since every fabric register leaves reset on the same ``hclk`` edge.
+
+``hresetn`` must be released synchronously to ``hclk``, as AHB systems do. ``rst_n`` may be released at any time, because it passes a two-flop synchronizer. The two resets may also overlap or be asserted together.
+
+Memory slots
+------------
+
+Each quadrant has a single-port estimate memory and a single-port symbol memory. Playback reads take fixed cycles, common to all four quadrants, one read of each memory in every four cycles. A write that falls on a read cycle waits in a one-entry holding register for the next free cycle. Symbol and estimate reads of a played symbol stay at least 90 cycles ahead of the next symbol's writes to the same word or position, so the order of reads and writes is fixed by the stream timing and never by arbitration. None of this is visible at the ports except through the values, which are bit-exact with the reference model.

@@ -1,0 +1,225 @@
+Calpe-MPT plan
+==============
+
+Calpe-MPT is the monopulse pointing tracker of the terminal SoC. It takes the four FFT output streams of the subarray quadrants, estimates each quadrant's channel from the scattered pilots, forms the sum beam and the azimuth and elevation difference beams, and closes a second-order loop on the two phase slopes that steer the array. It is hardened as one flat ASAP7 macro, ``calpe_mpt``, with eight SRAMs, and the SoC places two copies, one per tracked beam. The ports and registers are specified in the Calpe-MPT interface note. This note is the specification of the function and arithmetic, with the floorplan, clocking and the main budgets.
+
+Quadrants are numbered as the array is seen from the front: q0 upper left, q1 upper right, q2 lower left, q3 lower right.
+
+Data flow
+---------
+
+Each quadrant has its own front end: port registers with a bin counter and framing check, a pilot extractor, a channel estimator with a 256x64 estimate memory, a frequency interpolator, and a symbol buffer with a 256x128 symbol memory. A symbol is written into both memories while it arrives. When all four quadrants hold the whole symbol, a common playback reads the four symbol memories and the four interpolators in step, one subcarrier a cycle, into the beamformer. The correlator accumulates over the symbol, the divider forms the two angle errors, and the loop filter updates the steering slopes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Job
+   * - ``mpt_stream_in``
+     - 4
+     - port registers, bin counter, framing check
+   * - ``mpt_pilot_extract``, ``mpt_prbs11``
+     - 4
+     - pilot position test and sign removal
+   * - ``mpt_chan_est``, ``mpt_ram_est``
+     - 4
+     - estimate memory schedule, clear sweep, pilot update, extrapolation
+   * - ``mpt_freq_interp``
+     - 4
+     - ``TAPS``-tap interpolator, one weight a cycle
+   * - ``mpt_sym_buf``, ``mpt_ram_sym``
+     - 4
+     - packing four bins a word, playback unpacking
+   * - ``mpt_playback``
+     - 1
+     - symbol scheduler, quadrant alignment, input and played phases, warm-up
+   * - ``mpt_beamformer``
+     - 1
+     - W, Σ, Δaz, Δel, three products with conj(W), sum-beam output
+   * - ``mpt_correlator``
+     - 1
+     - three terms, three 40-bit saturating accumulators, dump
+   * - ``mpt_angle_div``
+     - 1
+     - two Q1.15 quotients
+   * - ``mpt_loop_filter``, ``mpt_secded_enc``, ``mpt_secded_dec``
+     - 1
+     - second-order loop, protected state, scrub, steering output
+   * - ``mpt_regs``
+     - 1
+     - compute-domain registers and counters
+   * - ``mpt_ahb_slave``, ``mpt_reg_bridge``
+     - 1
+     - AHB-Lite slave, request and acknowledge bridge
+   * - ``mpt_sync``, ``mpt_reset_sync``, ``mpt_clock_gate``
+     - several
+     - synchronizer, reset synchronizer and clock-gate wrappers
+
+Arithmetic
+----------
+
+Every narrowing rounds to nearest with ties toward plus infinity and saturates. For an integer x and a shift of n bits, rounding is ``(x + 2^(n-1)) >> n`` with an arithmetic shift, and ``sat_b`` clamps to the b-bit two's-complement range. The reference model (``model/mpt_model.py``) uses exactly these formulas and is bit-exact with the RTL. Complex values are written as I and Q pairs of equal width.
+
+Pilots
+~~~~~~
+
+A symbol's phase in use is s = (input phase + ``PILOT_PHASE``) mod 4 (interface note, section Pilot phase and seed). Subcarrier k carries a pilot when k mod 16 = 4·s. The pilot position is p = k >> 2, so every position p is refreshed once in four symbols, in the symbols whose phase is p mod 4.
+
+The pilot signs come from an 11-bit Fibonacci LFSR for x^11 + x^2 + 1. Its state r is loaded with the latched seed at the first bin and steps once per subcarrier: ``r' = {r[9:0], r[10] ^ r[1]}``. The sign bit of subcarrier k is r[10] of the state after k steps, and a one means the pilot was sent as −1. A seed of zero gives all signs +1. Sign removal negates the 12-bit I and Q where the sign bit is one, with ``sat_12``, so −2048 becomes +2047.
+
+Channel estimates
+~~~~~~~~~~~~~~~~~
+
+The estimate memory word at position p holds the newest pilot N and the previous pilot P, each as 16-bit I and Q: bits 63:48 N.I, 47:32 N.Q, 31:16 P.I, 15:0 P.Q. A despread pilot x is stored as N = 4·x (sign extension of x with two zero bits below), which keeps two fraction bits for the extrapolation. A new pilot writes N = 4·x and P = the old N. The clear sweep after a compute reset writes zero to all 256 words.
+
+When a symbol of phase s is played, position p gives the estimate
+
+    Ĥ_p = sat_16( (4·N + d·(N − P) + 2) >> 2 ),   d = (s − p) mod 4,
+
+for I and Q separately. d is the age of the newest pilot in symbols, so this is a linear extrapolation across the four-symbol pilot cycle. In warm-up d is forced to 0 and Ĥ_p = N.
+
+Frequency interpolation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The weight of subcarrier k comes from the ``TAPS`` positions nearest to k/4. With p0 = k >> 2, o = k mod 4 and m = (TAPS − 1) >> 1, the taps are at positions p0 − m + i for i = 0 to TAPS − 1, clamped to 0..255 at the band edges. The coefficients are the Lagrange weights of the nodes n_i = i − m at t = o/4,
+
+    c[o][i] = round( 2^14 · Π_{j≠i} (t − n_j) / (n_i − n_j) ),
+
+rounded half up to 16-bit signed numbers. The weight is
+
+    w_k = sat_16( ( Σ_i c[o][i] · Ĥ_{clamp(p0 − m + i)} + 2^13 ) >> 14 )
+
+for I and Q separately. For o = 0 the weight is exactly Ĥ_{p0}. The coefficient tables for ``TAPS`` = 2 to 6 are written into ``rtl/mpt_coeff_pkg.sv`` by ``model/gen_coeff_pkg.py``. ``TAPS`` is a parameter of ``calpe_mpt`` and changes neither throughput nor the formulas.
+
+Beams
+~~~~~
+
+With the four bins x0 to x3 of subcarrier k (12-bit I and Q) and their weights w0 to w3 (16-bit I and Q):
+
+* W = w0 + w1 + w2 + w3, 18-bit I and Q,
+* Σ = x0 + x1 + x2 + x3, 14 bits,
+* Δaz = j·((x0 + x2) − (x1 + x3)), 14 bits, where j·(a + jb) = −b + ja,
+* Δel = j·((x0 + x1) − (x2 + x3)), 14 bits.
+
+Each beam B is multiplied by conj(W) and narrowed to 16 bits:
+
+    B' = ( sat_16((B.I·W.I + B.Q·W.Q + 2^13) >> 14),  sat_16((B.Q·W.I − B.I·W.Q + 2^13) >> 14) ).
+
+Σ' leaves on ``sum_data`` (I in 31:16, Q in 15:0). The factor j in the difference beams is the quadrature of a phase-comparison monopulse: a phase difference between the halves of the array leaves Δ·conj(Σ) real, where Re{Δ·conj(Σ)} carries the error.
+
+Correlation
+~~~~~~~~~~~
+
+For every subcarrier of a played symbol the correlator forms three 33-bit terms,
+
+* T_az = Δaz'.I·Σ'.I + Δaz'.Q·Σ'.Q,
+* T_el = Δel'.I·Σ'.I + Δel'.Q·Σ'.Q,
+* T_p = Σ'.I² + Σ'.Q²,
+
+and adds each into a 40-bit accumulator with ``sat_40`` after every addition. An accumulator that saturates in any addition of a symbol is marked saturated for that symbol. After subcarrier 1,023 the accumulators A_az, A_el and P are dumped to the divider and cleared, so the next symbol starts from zero.
+
+Angle errors
+~~~~~~~~~~~~
+
+A symbol is a low-power symbol when P[39:8] < ``POWER_MIN`` (P = 0 included, whatever the threshold) or any of its three accumulators saturated. It gives e_az = e_el = 0, holds the loop on both axes, and counts in ``LOW_POWER_COUNT``. Otherwise each axis gives
+
+    e = clamp( floor( (A·2^16 + P) / (2·P) ), −32768, 32767 ),
+
+which is A/P in Q1.15, rounded to nearest with ties toward plus infinity and saturated to [−1, 1 − 2^−15]. ``ERROR_AZ`` and ``ERROR_EL`` show the e of every played symbol, in warm-up too.
+
+Loop filter
+~~~~~~~~~~~
+
+For each axis, with the 16-bit unsigned gains Kp and Ki, e in Q1.15, the 32-bit integrator v and the 20-bit slope θ:
+
+* the loop holds, and v and θ keep their values, when the symbol is in warm-up, ``CONTROL.loop_run`` is 0, the symbol is a low-power symbol, or either word of the axis is marked bad;
+* otherwise m_i = Ki·e, and v' = sat_32(v + m_i), except that v' = v when θ = 2^19 − 1 and m_i > 0, or θ = −2^19 and m_i < 0 (no wind-up against a saturated slope);
+* u = Kp·e + v', and θ' = sat_20(θ + ((u + 2^15) >> 16)).
+
+Sign convention: a positive e_az means that the right half of the array (q1, q3) leads the left half (q0, q2) in phase, and a positive e_el that the lower half (q2, q3) leads the upper half (q0, q1). The loop raises θ for a positive e. The steering controller applies θ against that phase lead, so with positive gains the loop drives both errors to zero. The reference model closes this loop through a simple array response and shows both axes converging on a pointing error (``model/loop_demo.py``).
+
+SEC-DED code
+~~~~~~~~~~~~
+
+v is stored as an extended Hamming (39,32) codeword and θ as a (26,20) codeword. Codeword bit 0 is the overall parity, which makes the XOR of all bits zero. Bits 1 to 38 (or 1 to 25) are the Hamming positions: the check bits stand at the powers of two, and the data bits fill the other positions in increasing order, data bit 0 lowest. Check bit 2^i is the XOR of the data bits whose position has bit i set. On a read, a non-zero syndrome with odd overall parity is a single error at the syndrome's position (position 0 when the syndrome is zero), and a non-zero syndrome with even parity is a double error.
+
+Timing of the stream
+~~~~~~~~~~~~~~~~~~~~
+
+Playback of a symbol starts a fixed number of cycles after it is declared ready, which covers the interpolator's prefill and grows with ``TAPS``, up to 24 cycles. It then runs for 1,024 consecutive cycles. Ready symbols are at least 1,136 cycles apart, so a new ready never meets a running playback. The latency budget from the last of the four last bins at the ports to ``steer_valid``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - port registers, framing, ready
+     - 5
+   * - start delay with prefill
+     - at most 24
+   * - playback of 1,024 subcarriers
+     - 1,024
+   * - beamformer pipeline
+     - 8
+   * - correlator and dump
+     - 3
+   * - divider
+     - 24
+   * - loop filter
+     - 16
+   * - steering output register
+     - 2
+   * - total
+     - about 1,106, against 1,202
+
+We keep at least 80 cycles of that margin.
+
+Clocks and resets
+-----------------
+
+``clk`` (941.176 ps) and ``hclk`` (2.5 ns) are asynchronous. There are no generated or divided clocks. ``rst_n`` is asserted asynchronously and released through a two-flop reset synchronizer in the ``clk`` domain. ``hresetn`` is synchronous to ``hclk`` and is used directly by every fabric register, so that the whole fabric domain leaves reset on one edge and no transfer can meet a partly reset slave. In ``test_mode`` the reset synchronizer is bypassed, so that scan controls the compute reset.
+
+Every register takes a synchronous reset, except the reset synchronizers and the bridge's holding registers, which have no reset and load only at a request or an acknowledge. Clock gates are ICG cells behind ``mpt_clock_gate``. Their test enable is ``scan_en``, and their enable is forced on while their domain is in reset, so that gated registers see the reset edge.
+
+The register bridge passes a request level from ``hclk`` to ``clk`` and an acknowledge level back, each through a two-flop synchronizer. Address, write data and read data are held stable while they are in flight, so they are qualified by the synchronized request or acknowledge. The fabric's acknowledge synchronizer resets to 1 (busy), and the compute half takes a request only after it has seen the request low since its own reset. The compute-in-reset flag is set asynchronously by ``rst_n`` in a pair of ``hclk`` flops that stretch the event, and the slave uses it only after two further ``hclk`` flops, so that its assertion never lands inside a setup window of the slave's state.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At SS, 0.63 V and 100 C the 941 ps period loses 28 ps of uncertainty, about 60 ps of 5% derate on data and clock paths and about 100 ps of scan-flop clock-to-output and setup, which leaves about 750 ps of logic a stage. SRAM read data is registered before any arithmetic, and every multiplier takes two stages. The FFT inputs have 537 ps after their 376 ps input delay and go straight into port registers. The sum beam has 490 ps and the steering bus 395 ps from the mean clock arrival, so both leave from registers near the east edge on ungated branches, within 30 ps of the mean arrival. The AHB ports have 1.175 ns on either side. Hold is met at the fast corner with 8 ps of uncertainty.
+
+Floorplan
+---------
+
+The SRAMs stand upright in R0 or MY, so that their M4 pins face a logic channel. They form a memory band in the west: two pairs of columns, each pair facing a channel of logic, each column one 256x128 above or below one 256x64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - North
+     - South
+     - Pins face
+   * - 1 (MY)
+     - q0 symbol memory
+     - q2 estimate memory
+     - channel 1
+   * - 2 (R0)
+     - q0 estimate memory
+     - q2 symbol memory
+     - channel 1
+   * - 3 (MY)
+     - q1 symbol memory
+     - q3 estimate memory
+     - channel 2
+   * - 4 (R0)
+     - q1 estimate memory
+     - q3 symbol memory
+     - channel 2
+
+A column holds 126 um of SRAM, so it needs a core at least 128 um high with both macros flush with the core's edges and 2 um between them. If the outline comes out lower, the two estimate memories of each channel stack in a column of their own beside the symbol memories. The FFT port registers and pilot extraction lie in a strip along the west edge in pin order. Channel 1 holds q0 (north) and q2 (south), channel 2 holds q1 and q3, so each quadrant's logic sits at the height of its pins. The beamformer and correlator sit just east of the band, where the four quadrant paths meet. The divider, loop filter and the sum and steering port registers lie along the east edge, and the AHB slave, bridge and registers in the north-east, under their pins.
+
+Signals route on M1 to M7. One third of the M7 tracks is kept free for the SoC's routes across the block, as evenly spread vertical routing blockages. The power grid has M1 and M2 rails, M5 and M6 straps, M5 straps over the SRAMs, and M8 and M9 straps with the supply pins on M9. Static IR drop is judged at the typical corner with 2.5 mW for each 256x128 and 1.5 mW for each 256x64 memory, against 2% per rail.
+
+The outline is fixed at RTL freeze from the scan-replaced netlist and the SRAMs at 52% starting utilization, 1.6 to 1 with the long side east-west. The block has one level, so its own timing is its flat timing.
