@@ -1,0 +1,15 @@
+include = "signoff/calpe_mpt.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/calpe_mpt/1_synth.v"
+odb = "build/calpe_mpt/final.odb"
+gds = "build/calpe_mpt/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
