@@ -1,0 +1,20 @@
+// Estimate memory, one 256x64 single-port SRAM.
+module mpt_ram_est (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata   // one cycle after a read
+);
+
+  fakeram_256x64 u_sram (
+    .rd_out  (rdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (ce)
+  );
+
+endmodule

@@ -1,0 +1,145 @@
+// Four-phase request and acknowledge bridge from the fabric clock to the compute clock.
+module mpt_reg_bridge (
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  logic        issue,           // raise the request, only while ready
+  input  logic        cancel,          // lower the request without an answer
+  input  logic [11:2] issue_addr,
+  input  logic        issue_write,
+  input  logic [31:0] issue_wdata,
+  output logic        ready,
+  output logic        done,
+  output logic [31:0] done_rdata,      // valid with done
+
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        req_valid,
+  output logic        req_write,
+  output logic [11:2] req_addr,
+  output logic [31:0] req_wdata,
+  input  logic        resp_valid,
+  input  logic [31:0] resp_rdata
+);
+
+  // FABRIC HALF
+  logic        request;
+  logic        acknowledge;
+  logic        acknowledge_seen;
+  logic [11:2] hold_addr;
+  logic        hold_write;
+  logic [31:0] hold_wdata;
+
+  // Resets to busy, so that a fabric reset waits for the compute half to finish
+  // a request it may still hold.
+  mpt_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_ack_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (acknowledge),
+    .q     (acknowledge_seen)
+  );
+
+  assign ready = ~request & ~acknowledge_seen;
+  assign done  = request & acknowledge_seen;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      request <= 1'b0;
+    end else if (cancel || done) begin
+      request <= 1'b0;
+    end else if (issue) begin
+      request <= 1'b1;
+    end
+  end
+
+  // Holding registers have no reset, so that a fabric reset can't change them
+  // while the compute half samples them.
+  always_ff @(posedge hclk) begin
+    if (issue) begin
+      hold_addr  <= issue_addr;
+      hold_write <= issue_write;
+      hold_wdata <= issue_wdata;
+    end
+  end
+
+  // COMPUTE HALF
+  logic request_seen;
+  logic armed;
+  logic pending;
+  logic withdrawn;
+  logic accept;
+  logic answer;
+  logic [31:0] hold_rdata;
+
+  // Resets to high, so that only a real low level arms the compute half.
+  mpt_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  assign accept = armed & request_seen & ~pending & ~acknowledge;
+
+  // A request that was lowered before its answer came back is answered to
+  // nobody. Its acknowledge would otherwise complete the next access.
+  assign answer = pending & resp_valid & request_seen & ~withdrawn;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed       <= 1'b0;
+      pending     <= 1'b0;
+      withdrawn   <= 1'b0;
+      acknowledge <= 1'b0;
+      req_valid   <= 1'b0;
+    end else begin
+      if (!request_seen) begin
+        armed <= 1'b1;
+      end
+
+      req_valid <= accept;
+
+      if (accept) begin
+        pending <= 1'b1;
+      end else if (resp_valid) begin
+        pending <= 1'b0;
+      end
+
+      if (accept) begin
+        withdrawn <= 1'b0;
+      end else if (pending && !request_seen) begin
+        withdrawn <= 1'b1;
+      end
+
+      if (answer) begin
+        acknowledge <= 1'b1;
+      end else if (!request_seen) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  // Request fields, qualified by the synchronized request
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      req_addr  <= hold_addr;
+      req_write <= hold_write;
+      req_wdata <= hold_wdata;
+    end
+  end
+
+  // Read data, qualified by the synchronized acknowledge
+  always_ff @(posedge clk) begin
+    if (answer) begin
+      hold_rdata <= resp_rdata;
+    end
+  end
+
+  assign done_rdata = hold_rdata;
+
+endmodule
