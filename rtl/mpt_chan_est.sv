@@ -168,7 +168,7 @@ module mpt_chan_est (
 
   assign sum_i = (21'(newest_i) <<< 2)
                + (step_age[1] ? (21'(slope_i) <<< 1) : 21'sd0)
-               + (step_age[0] ? 21'(slope_q) * 21'sd0 + 21'(slope_i) : 21'sd0)
+               + (step_age[0] ? 21'(slope_i) : 21'sd0)
                + 21'sd2;
   assign sum_q = (21'(newest_q) <<< 2)
                + (step_age[1] ? (21'(slope_q) <<< 1) : 21'sd0)
@@ -196,7 +196,6 @@ module mpt_chan_est (
       return 16'h8000;
     end
     return shifted[15:0];
-  end
   endfunction
 
 endmodule

@@ -23,6 +23,11 @@ module mpt_reg_bridge (
 
   // FABRIC HALF
   logic        request;
+  logic        probe;
+  logic        resync;
+  logic        start_probe;
+  logic        start;
+  logic        answered;
   logic        acknowledge;
   logic        acknowledge_seen;
   logic [11:2] hold_addr;
@@ -41,25 +46,43 @@ module mpt_reg_bridge (
     .q     (acknowledge_seen)
   );
 
-  assign ready = ~request & ~acknowledge_seen;
-  assign done  = request & acknowledge_seen;
+  // After either reset the first request is a probe, a read of ID. A request
+  // raised before the slave sees a compute reset can reach the compute half just
+  // after that reset ends, so the compute half answers its first request
+  // without performing it, and the probe takes that slot.
+  assign answered    = request & acknowledge_seen;
+  assign start_probe = resync & ~request & ~acknowledge_seen & ~cancel;
+  assign start       = issue | start_probe;
+  assign ready       = ~request & ~acknowledge_seen & ~resync;
+  assign done        = answered & ~probe;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       request <= 1'b0;
-    end else if (cancel || done) begin
+      probe   <= 1'b0;
+      resync  <= 1'b1;
+    end else if (cancel) begin
       request <= 1'b0;
-    end else if (issue) begin
+      probe   <= 1'b0;
+      resync  <= 1'b1;
+    end else if (answered) begin
+      request <= 1'b0;
+      probe   <= 1'b0;
+      if (probe) begin
+        resync <= 1'b0;
+      end
+    end else if (start) begin
       request <= 1'b1;
+      probe   <= start_probe;
     end
   end
 
   // Holding registers have no reset, so that a fabric reset can't change them
   // while the compute half samples them.
   always_ff @(posedge hclk) begin
-    if (issue) begin
-      hold_addr  <= issue_addr;
-      hold_write <= issue_write;
+    if (start) begin
+      hold_addr  <= start_probe ? 10'd0 : issue_addr;
+      hold_write <= start_probe ? 1'b0 : issue_write;
       hold_wdata <= issue_wdata;
     end
   end
@@ -67,6 +90,7 @@ module mpt_reg_bridge (
   // COMPUTE HALF
   logic request_seen;
   logic armed;
+  logic fresh;
   logic pending;
   logic withdrawn;
   logic accept;
@@ -93,6 +117,7 @@ module mpt_reg_bridge (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed       <= 1'b0;
+      fresh       <= 1'b1;
       pending     <= 1'b0;
       withdrawn   <= 1'b0;
       acknowledge <= 1'b0;
@@ -102,9 +127,13 @@ module mpt_reg_bridge (
         armed <= 1'b1;
       end
 
-      req_valid <= accept;
-
       if (accept) begin
+        fresh <= 1'b0;
+      end
+
+      req_valid <= accept & ~fresh;
+
+      if (accept && !fresh) begin
         pending <= 1'b1;
       end else if (resp_valid) begin
         pending <= 1'b0;
@@ -116,7 +145,7 @@ module mpt_reg_bridge (
         withdrawn <= 1'b1;
       end
 
-      if (answer) begin
+      if (answer || (accept && fresh)) begin
         acknowledge <= 1'b1;
       end else if (!request_seen) begin
         acknowledge <= 1'b0;

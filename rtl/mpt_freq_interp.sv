@@ -1,0 +1,138 @@
+// Fixed-coefficient frequency interpolator giving one weight a cycle.
+module mpt_freq_interp #(
+  parameter int TAPS = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        estimate_valid,   // shifts one position into the window
+  input  logic [31:0] estimate,
+  input  logic        tap_valid,        // the window holds the taps of this subcarrier
+  input  logic [1:0]  tap_offset,       // k mod 4
+  output logic [31:0] weight            // I in 31:16, Q in 15:0
+);
+
+  localparam int PAIRS = (TAPS + 1) / 2;
+
+  // TAP WINDOW
+  // Tap i holds position p0 - m + i, so the newest read enters at the top.
+  logic        window_clk;
+  logic [31:0] window [TAPS];
+
+  mpt_clock_gate u_window_gate (
+    .clk     (clk),
+    .enable  (estimate_valid),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    for (int i = 0; i < TAPS - 1; i++) begin
+      window[i] <= window[i + 1];
+    end
+    window[TAPS - 1] <= estimate;
+  end
+
+  // Stage valid flags
+  logic partial_valid;
+  logic product_valid;
+  logic pair_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+      product_valid <= 1'b0;
+      pair_valid    <= 1'b0;
+    end else begin
+      partial_valid <= tap_valid;
+      product_valid <= partial_valid;
+      pair_valid    <= product_valid;
+    end
+  end
+
+  // MULTIPLIERS
+  // Each coefficient is split into an unsigned low byte and a signed high byte,
+  // so that the 16x16 product takes two stages.
+  logic signed [24:0] partial_low  [TAPS][2];
+  logic signed [23:0] partial_high [TAPS][2];
+  logic signed [31:0] product      [TAPS][2];
+
+  for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
+    logic signed [15:0] coefficient;
+
+    always_comb begin
+      case (tap_offset)
+        2'd0: coefficient = mpt_coeff_pkg::coeff(TAPS, 0, tap);
+        2'd1: coefficient = mpt_coeff_pkg::coeff(TAPS, 1, tap);
+        2'd2: coefficient = mpt_coeff_pkg::coeff(TAPS, 2, tap);
+        default: coefficient = mpt_coeff_pkg::coeff(TAPS, 3, tap);
+      endcase
+    end
+
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      logic signed [15:0] operand;
+
+      // Part 0 is I, part 1 is Q
+      assign operand = window[tap][31 - 16 * part -: 16];
+
+      always_ff @(posedge clk) begin
+        partial_low[tap][part]  <= operand * $signed({1'b0, coefficient[7:0]});
+        partial_high[tap][part] <= operand * $signed(coefficient[15:8]);
+      end
+
+      always_ff @(posedge clk) begin
+        product[tap][part] <= 32'(partial_low[tap][part]) + (32'(partial_high[tap][part]) <<< 8);
+      end
+    end
+  end
+
+  // ADDER TREE
+  logic signed [32:0] pair_sum [PAIRS][2];
+
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      if (2 * pair + 1 < TAPS) begin : g_two
+        always_ff @(posedge clk) begin
+          pair_sum[pair][part] <= 33'(product[2 * pair][part]) + 33'(product[2 * pair + 1][part]);
+        end
+      end else begin : g_one
+        always_ff @(posedge clk) begin
+          pair_sum[pair][part] <= 33'(product[2 * pair][part]);
+        end
+      end
+    end
+  end
+
+  // Rounding and saturation
+  logic signed [34:0] total [2];
+
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      total[part] = 35'sd8192;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        total[part] = total[part] + 35'(pair_sum[pair][part]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      weight <= '0;
+    end else if (pair_valid) begin
+      weight <= {saturate(total[0]), saturate(total[1])};
+    end
+  end
+
+  function automatic logic [15:0] saturate(input logic signed [34:0] value);
+    logic signed [20:0] shifted;
+    shifted = 21'(value >>> 14);
+    if (shifted > 21'sd32767) begin
+      return 16'h7fff;
+    end else if (shifted < -21'sd32768) begin
+      return 16'h8000;
+    end
+    return shifted[15:0];
+  endfunction
+
+endmodule
