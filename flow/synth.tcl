@@ -23,7 +23,7 @@ opt -purge
 # Flops take the names of the registers they hold, one bit each, so that the
 # equivalence check and the scan script can find them.
 splitnets
-rename -wire {t:$_*DFF*}
+yosys rename -wire {t:$_*DFF*}
 
 # FLOPS
 set dont_use_args {}

@@ -35,9 +35,11 @@ class Transmitter:
         self.az = az
         self.el = el
         self.doppler = rng.uniform(0.02, 0.06)
-        self.gain = [rng.uniform(0.8, 1.1) for _ in range(4)]
-        self.offset = [rng.uniform(-math.pi, math.pi) for _ in range(4)]
-        self.slope = [rng.uniform(-0.003, 0.003) for _ in range(4)]
+        common_offset = rng.uniform(-math.pi, math.pi)
+        common_slope = rng.uniform(-0.003, 0.003)
+        self.gain = [rng.uniform(0.85, 1.1) for _ in range(4)]
+        self.offset = [common_offset + rng.uniform(-0.03, 0.03) for _ in range(4)]
+        self.slope = [common_slope + rng.uniform(-0.0001, 0.0001) for _ in range(4)]
 
     def phase(self):
         return (self.count + self.phase_offset) & 3
@@ -61,9 +63,10 @@ class Transmitter:
                 continue
             if kind == "full":
                 if pilot:
-                    value = (FULL_LOW, FULL_LOW) if signs[k] else (FULL_HIGH, FULL_HIGH)
+                    negative = signs[k]
                 else:
-                    value = tuple(self.rng.choice((FULL_LOW, FULL_HIGH)) for _ in range(2))
+                    negative = self.rng.random() < 0.5
+                value = (FULL_LOW, FULL_LOW) if negative else (FULL_HIGH, FULL_HIGH)
                 for q in range(4):
                     rows[q][k] = value
                 continue
@@ -162,8 +165,15 @@ def starts_for(offsets, first=START, extra=None):
     return starts
 
 
-def after_loop(record):
-    return record["last"] + 1250
+def quiet(records, n):
+    """First cycle of a quiet stretch after the loop update of symbol n.
+
+    Between 50 and about 790 cycles after the first bins of symbol n + 2 no
+    first bin, ready or loop update happens, so reads there see symbol n's results.
+    """
+    if n + 2 < len(records):
+        return records[n + 2]["start"] + 60
+    return records[n]["last"] + 1250
 
 
 def expect(condition, message):
@@ -178,7 +188,7 @@ def case_workload(taps):
     case.write(100, m.LOOP_KP, 2048)
     case.write(160, m.LOOP_KI, 64)
     records = [case.send(START + n * PITCH, skew) for n in range(16)]
-    cycle = case.reads(after_loop(records[-1]), [m.SYMBOL_COUNT, m.DROP_COUNT, m.LOW_POWER_COUNT,
+    cycle = case.reads(quiet(records, len(records) - 1), [m.SYMBOL_COUNT, m.DROP_COUNT, m.LOW_POWER_COUNT,
                                                  m.ERROR_AZ, m.ERROR_EL, m.SLOPE_AZ, m.SLOPE_EL])
     stim, ops, block = case.run(cycle + 100, taps)
     expect(len(block.symbols) == 16, "workload plays 16 symbols")
@@ -193,7 +203,7 @@ def case_skew(taps):
                [16, 16, 0, 16], [1, 3, 0, 2], [0, 0, 16, 0], [3, 0, 0, 16], [8, 16, 0, 4], [0, 2, 1, 3]]
     case.write(100, m.LOOP_KP, 3000)
     records = [case.send(start, offset) for start, offset in zip(starts_for(offsets), offsets)]
-    cycle = case.reads(after_loop(records[-1]), [m.SYMBOL_COUNT, m.DROP_COUNT, m.ERROR_AZ, m.ERROR_EL])
+    cycle = case.reads(quiet(records, len(records) - 1), [m.SYMBOL_COUNT, m.DROP_COUNT, m.ERROR_AZ, m.ERROR_EL])
     stim, ops, block = case.run(cycle + 100, taps)
     expect(len(block.symbols) == len(offsets), "skew plays every symbol")
     return stim, ops, block
@@ -221,9 +231,9 @@ def case_phase_seed(taps):
         if n == 11:
             case.write(start + 350, m.PILOT_PHASE, 2)
 
-    case.reads(after_loop(records[0]), [m.STATUS])
-    case.reads(after_loop(records[10]), [m.STATUS, m.SYMBOL_COUNT])
-    cycle = case.reads(after_loop(records[-1]), [m.STATUS, m.PILOT_PHASE, m.SYMBOL_COUNT])
+    case.reads(quiet(records, 0), [m.STATUS])
+    case.reads(quiet(records, 10), [m.STATUS, m.SYMBOL_COUNT])
+    cycle = case.reads(quiet(records, len(records) - 1), [m.STATUS, m.PILOT_PHASE, m.SYMBOL_COUNT])
     stim, ops, block = case.run(cycle + 100, taps)
 
     warm = [s.warm_up for s in block.symbols]
@@ -254,35 +264,26 @@ def case_framing(taps):
             offsets.append([0, 2, 1, 17])
         else:
             offsets.append(normal)
-    extra = {plan.index(("stray_127", None)): 200}
-    starts = starts_for(offsets, extra=extra)
-    # The 127-idle symbol needs q2 exactly one cycle early against the standard pitch.
     index_127 = plan.index(("idle_127", None))
-    starts[index_127] = starts[index_127 - 1] + PITCH
-    for n in range(index_127 + 1, len(starts)):
-        starts[n] = starts[n - 1] + PITCH + max(0, max(offsets[n - 1][q] - offsets[n][q] for q in range(4))) \
-            + extra.get(n, 0)
-    # The 128-idle symbol has q1 one cycle early, which leaves exactly 128 idle cycles after q1's last.
     index_128 = plan.index(("idle_128", None))
-    starts[index_128] = starts[index_128 - 1] + PITCH - 1 + 1
-    for n in range(index_128 + 1, len(starts)):
-        starts[n] = starts[n - 1] + PITCH + max(0, max(offsets[n - 1][q] - offsets[n][q] for q in range(4))) \
-            + extra.get(n, 0)
+    # The 127-idle symbol keeps the standard pitch with q2 one cycle early. The
+    # 128-idle symbol gets exactly 128 idle cycles on q1 from the pitch rule.
+    extra = {index_127: -1, plan.index(("stray_ignored", None)): 300, plan.index(("stray_127", None)): 200}
+    starts = starts_for(offsets, extra=extra)
 
     case.write(100, m.LOOP_KP, 4096)
     records = []
     for n, ((name, faults), start) in enumerate(zip(plan, starts)):
         if name == "stray_ignored":
-            case.stray(start - 400, 1)
+            case.stray(start - 250, 1)
         if name == "stray_127":
             case.stray(start - 128, 0)
         records.append(case.send(start, offsets[n], faults=faults))
 
-    first_drop = records[9]
-    case.reads(after_loop(first_drop), [m.DROP_COUNT, m.STATUS])
-    case.write(after_loop(first_drop) + 150, m.STATUS, 1)
-    case.reads(after_loop(first_drop) + 210, [m.STATUS])
-    cycle = case.reads(after_loop(records[-1]), [m.DROP_COUNT, m.SYMBOL_COUNT, m.STATUS])
+    case.reads(quiet(records, 9), [m.DROP_COUNT, m.STATUS])
+    case.write(quiet(records, 9) + 150, m.STATUS, 1)
+    case.reads(quiet(records, 9) + 210, [m.STATUS])
+    cycle = case.reads(quiet(records, len(records) - 1), [m.DROP_COUNT, m.SYMBOL_COUNT, m.STATUS])
     stim, ops, block = case.run(cycle + 100, taps)
 
     expect(len(block.drops) == 7, f"framing drops {len(block.drops)} symbols")
@@ -308,8 +309,8 @@ def case_pointing(taps):
             case.tx.el = 0.3
         records.append(case.send(START + n * PITCH, offsets))
     for n in (2, 9, 12):
-        case.reads(after_loop(records[n]), [m.ERROR_AZ, m.ERROR_EL, m.SLOPE_AZ, m.SLOPE_EL])
-    cycle = case.reads(after_loop(records[-1]), [m.ERROR_AZ, m.ERROR_EL, m.SLOPE_AZ, m.SLOPE_EL, m.INTEG_AZ,
+        case.reads(quiet(records, n), [m.ERROR_AZ, m.ERROR_EL, m.SLOPE_AZ, m.SLOPE_EL])
+    cycle = case.reads(quiet(records, len(records) - 1), [m.ERROR_AZ, m.ERROR_EL, m.SLOPE_AZ, m.SLOPE_EL, m.INTEG_AZ,
                                                  m.INTEG_EL])
     stim, ops, block = case.run(cycle + 100, taps)
 
@@ -323,41 +324,52 @@ def case_pointing(taps):
 
 
 def case_extremes(taps):
+    # Five full-scale symbols in a row fill every pilot position, so the last
+    # two (one in warm-up, one with the loop running) saturate P.
     case = Case("extremes", 606, az=0.6, el=-0.6)
     offsets = [0, 1, 2, 3]
-    kinds = ["qpsk", "qpsk", "full", "full", "zero", "qpsk", "qpsk", "qpsk",
-             "qpsk", "qpsk", "full", "qpsk", "qpsk", "qpsk"]
+    kinds = ["qpsk", "zero", "qpsk", "qpsk", "full", "full", "full", "full",
+             "full", "qpsk", "qpsk", "qpsk", "zero", "qpsk", "qpsk"]
     records = []
     for n, kind in enumerate(kinds):
-        if n == 12:
+        if n == 13:
             case.tx.az = -0.6
             case.tx.el = 0.6
         records.append(case.send(START + n * PITCH, offsets, kind=kind))
 
-    case.reads(after_loop(records[4]), [m.LOW_POWER_COUNT, m.ERROR_AZ, m.STATUS])
-    preload = after_loop(records[6])
+    case.reads(quiet(records, 1), [m.LOW_POWER_COUNT, m.ERROR_AZ, m.STATUS])
+    case.write(quiet(records, 1) + 240, m.STATUS, 0x2)
+    case.reads(quiet(records, 4), [m.ERROR_AZ, m.ERROR_EL, m.LOW_POWER_COUNT])
+    preload = quiet(records, 6)
     case.write(preload, m.SLOPE_AZ, m.THETA_MAX - 20000)
     case.write(preload + 60, m.SLOPE_EL, m.THETA_MIN + 20000)
     case.write(preload + 120, m.INTEG_AZ, 0x7F000000)
     case.write(preload + 180, m.INTEG_EL, -0x7F000000)
     case.write(preload + 240, m.LOOP_KP, 0xFFFF)
     case.write(preload + 300, m.LOOP_KI, 0xFFFF)
-    case.reads(after_loop(records[9]), [m.SLOPE_AZ, m.SLOPE_EL, m.INTEG_AZ, m.INTEG_EL])
-    case.write(after_loop(records[10]), m.POWER_MIN, 0xFFFFFFFF)
-    case.write(after_loop(records[11]), m.POWER_MIN, 1)
-    case.reads(after_loop(records[11]) + 60, [m.ERROR_AZ, m.ERROR_EL, m.LOW_POWER_COUNT])
-    cycle = case.reads(after_loop(records[-1]), [m.LOW_POWER_COUNT, m.SLOPE_AZ, m.SLOPE_EL, m.INTEG_AZ,
-                                                 m.INTEG_EL, m.STATUS])
+    case.reads(quiet(records, 8), [m.SLOPE_AZ, m.SLOPE_EL, m.LOW_POWER_COUNT, m.STATUS])
+    case.reads(quiet(records, 9), [m.SLOPE_AZ, m.SLOPE_EL, m.INTEG_AZ, m.INTEG_EL])
+    case.reads(quiet(records, 10), [m.SLOPE_AZ, m.SLOPE_EL, m.INTEG_AZ, m.INTEG_EL])
+    case.write(quiet(records, 9) + 300, m.POWER_MIN, 0xFFFFFFFF)
+    case.write(quiet(records, 10) + 300, m.POWER_MIN, 1)
+    case.reads(quiet(records, 11), [m.ERROR_AZ, m.ERROR_EL, m.LOW_POWER_COUNT])
+    cycle = case.reads(quiet(records, len(records) - 1), [m.LOW_POWER_COUNT, m.SLOPE_AZ, m.SLOPE_EL, m.INTEG_AZ,
+                                                          m.INTEG_EL, m.STATUS])
     stim, ops, block = case.run(cycle + 100, taps)
 
     symbols = block.symbols
-    expect(symbols[3].saturated and symbols[3].low_power, "full-scale input saturates an accumulator")
-    expect(symbols[10].saturated and symbols[10].low_power and not symbols[10].warm_up,
+    expect(symbols[1].power == 0 and symbols[1].low_power, "zero input gives P = 0 in warm-up")
+    expect(symbols[7].saturated and symbols[7].low_power and symbols[7].warm_up, "full-scale input saturates P")
+    expect(symbols[8].saturated and symbols[8].low_power and not symbols[8].warm_up and symbols[8].held == (True, True),
            "full-scale input holds a running loop")
-    expect(symbols[4].power == 0 and symbols[4].low_power, "zero input gives P = 0")
-    expect(symbols[11].low_power and not symbols[11].saturated, "POWER_MIN threshold gives low power")
-    expect(symbols[8].steer_az == m.THETA_MAX and symbols[9].steer_el == m.THETA_MIN, "slopes saturate")
-    expect(not symbols[12].low_power and symbols[12].error_az < 0, "error reverses after saturation")
+    expect(symbols[9].integ[0] == (1 << 31) - 1 and symbols[9].steer_az == m.THETA_MAX, "integrator and slope saturate")
+    expect(symbols[10].error_az > 0 and symbols[10].integ[0] == symbols[9].integ[0],
+           "the integrator does not wind up against a saturated slope")
+    expect(symbols[10].steer_el == m.THETA_MIN and symbols[10].integ[1] == symbols[9].integ[1],
+           "the same holds at the negative end")
+    expect(symbols[11].low_power and not symbols[11].saturated and symbols[11].power > 0, "POWER_MIN gives low power")
+    expect(symbols[12].power == 0 and symbols[12].held == (True, True), "zero input holds a running loop")
+    expect(symbols[13].error_az < 0 and symbols[13].integ[0] < symbols[10].integ[0], "the integrator unwinds")
     return stim, ops, block
 
 
@@ -371,7 +383,7 @@ def case_reset_compute(taps):
     straddle = case.send(group_a[-1]["last"] + 700, offsets)
     reset_one = group_a[-1]["last"] + 1300
     case.compute_reset(reset_one, 1)
-    case.reads(after_loop(group_a[-1]) - 400, [m.SYMBOL_COUNT])
+    case.reads(group_a[-1]["last"] + 850, [m.SYMBOL_COUNT])
     start = straddle["last"] + 200
     group_b = [case.send(start + n * PITCH, offsets) for n in range(3)]
     case.write(group_b[0]["start"] + 400, m.PILOT_PHASE, 1)
@@ -388,14 +400,14 @@ def case_reset_compute(taps):
     case.reads(group_c[0]["start"] + 520, [m.SYMBOL_COUNT, m.DROP_COUNT])
 
     # Reset with the inputs idle and the state words' clock gates closed.
-    quiet = after_loop(group_c[-1])
-    case.reads(quiet, [m.SYMBOL_COUNT, m.LOOP_KP, m.SLOPE_AZ])
-    reset_idle = quiet + 1200
+    idle = group_c[-1]["last"] + 1250
+    case.reads(idle, [m.SYMBOL_COUNT, m.LOOP_KP, m.SLOPE_AZ])
+    reset_idle = idle + 1200
     case.compute_reset(reset_idle, 20)
     start = reset_idle + 20 + 400
     group_d = [case.send(start + n * PITCH, offsets) for n in range(2)]
     case.reads(group_d[0]["start"] + 500, [m.LOOP_KP, m.SLOPE_AZ, m.SYMBOL_COUNT])
-    cycle = case.reads(after_loop(group_d[-1]), [m.SYMBOL_COUNT, m.DROP_COUNT, m.STATUS])
+    cycle = case.reads(group_d[-1]["last"] + 1250, [m.SYMBOL_COUNT, m.DROP_COUNT, m.STATUS])
     stim, ops, block = case.run(cycle + 100, taps)
 
     expect(len(block.symbols) == 12, f"reset_compute plays {len(block.symbols)} symbols")
@@ -416,7 +428,7 @@ def case_reset_fabric(taps):
         at = records[n]["start"] + 500
         case.fabric_reset(at, length)
         case.reads(at + 300, [m.LOOP_KP, m.LOOP_KI, m.SYMBOL_COUNT])
-    cycle = case.reads(after_loop(records[-1]), [m.LOOP_KP, m.LOOP_KI, m.SYMBOL_COUNT, m.SLOPE_AZ, m.SLOPE_EL])
+    cycle = case.reads(quiet(records, len(records) - 1), [m.LOOP_KP, m.LOOP_KI, m.SYMBOL_COUNT, m.SLOPE_AZ, m.SLOPE_EL])
     stim, ops, block = case.run(cycle + 100, taps)
     expect(len(block.symbols) == 10 and block.steers[-1][1] != 0, "reset_fabric plays on with its gains")
     return stim, ops, block
@@ -434,7 +446,7 @@ def inject(word, bit_a=None, bit_b=None):
 def case_ecc(taps):
     case = Case("ecc", 909, az=0.2, el=-0.2)
     offsets = [0, 3, 1, 2]
-    records = [case.send(START + n * PITCH, offsets) for n in range(15)]
+    records = [case.send(START + n * PITCH, offsets) for n in range(17)]
     slope_az = 0x12345
     slope_el = -0x02345
 
@@ -445,56 +457,57 @@ def case_ecc(taps):
     case.write(280, m.INTEG_EL, -2000)
     case.write(340, m.IRQ_ENABLE, 0xC)
 
-    # Single errors in every word, then with bit 0, bit_b alone and an index beyond the codeword
-    cycle = after_loop(records[0])
+    # Single errors in every word
+    cycle = quiet(records, 0)
     for word, bit in zip(range(4), (5, 38, 25, 12)):
         case.write(cycle, m.ECC_INJECT, inject(word, bit_a=bit))
         cycle += 60
-    cycle = after_loop(records[1])
+
+    # Single errors on bit 0, through bit_b alone and with one index beyond the codeword
+    cycle = quiet(records, 2)
     case.reads(cycle, [m.ECC_CORRECTED, m.STATUS, m.INTEG_AZ, m.INTEG_EL, m.SLOPE_AZ, m.SLOPE_EL])
-    cycle = after_loop(records[2])
-    for word, data in ((0, inject(0, bit_a=0)), (1, inject(1, bit_b=17)), (2, inject(2, bit_a=40, bit_b=3)),
-                       (3, inject(3, bit_a=7, bit_b=63))):
+    cycle += 420
+    for data in (inject(0, bit_a=0), inject(1, bit_b=17), inject(2, bit_a=40, bit_b=3), inject(3, bit_a=7, bit_b=63)):
         case.write(cycle, m.ECC_INJECT, data)
         cycle += 60
-    cycle = after_loop(records[3])
+    cycle = quiet(records, 4)
     case.reads(cycle, [m.ECC_CORRECTED, m.ECC_UNCORRECTABLE])
     case.write(cycle + 150, m.STATUS, 0x4)
-    case.reads(cycle + 210, [m.STATUS])
+    case.read(cycle + 210, m.STATUS)
 
-    # Double errors in the two integrators, then both rewritten
-    cycle = after_loop(records[4])
-    case.write(cycle, m.ECC_INJECT, inject(0, bit_a=1, bit_b=30))
-    case.write(cycle + 60, m.ECC_INJECT, inject(1, bit_a=0, bit_b=38))
-    cycle = after_loop(records[5])
+    # Double errors in both integrators, then both rewritten
+    case.write(cycle + 400, m.ECC_INJECT, inject(0, bit_a=1, bit_b=30))
+    case.write(cycle + 460, m.ECC_INJECT, inject(1, bit_a=0, bit_b=38))
+    cycle = quiet(records, 6)
     case.reads(cycle, [m.ECC_UNCORRECTABLE, m.STATUS])
     case.write(cycle + 150, m.INTEG_AZ, 1000)
     case.write(cycle + 210, m.INTEG_EL, -2000)
     case.reads(cycle + 270, [m.STATUS, m.INTEG_AZ, m.INTEG_EL])
 
-    # Double error in the azimuth slope: az holds its last good slope while el moves
-    cycle = after_loop(records[6])
-    case.write(cycle, m.ECC_INJECT, inject(2, bit_a=2, bit_b=9))
-    case.write(cycle + 60, m.LOOP_KP, 2500)
-    cycle = after_loop(records[7])
+    # Double error in the azimuth slope while the loop starts to run
+    case.write(cycle + 500, m.ECC_INJECT, inject(2, bit_a=2, bit_b=9))
+    case.write(cycle + 560, m.LOOP_KP, 2500)
+    cycle = quiet(records, 8)
     case.reads(cycle, [m.ECC_UNCORRECTABLE, m.STATUS])
-    cycle = after_loop(records[9])
+    cycle = quiet(records, 9)
     case.write(cycle, m.SLOPE_AZ, 0x23456)
     case.write(cycle + 60, m.ECC_INJECT, inject(3, bit_a=25, bit_b=0))
-    cycle = after_loop(records[10])
+    cycle = quiet(records, 11)
     case.reads(cycle, [m.STATUS, m.ECC_UNCORRECTABLE])
     case.write(cycle + 150, m.SLOPE_EL, -0x01000)
     case.write(cycle + 210, m.LOOP_KP, 0)
     case.reads(cycle + 270, [m.STATUS, m.SLOPE_AZ, m.SLOPE_EL, m.ECC_CORRECTED, m.ECC_UNCORRECTABLE])
 
-    # Symbols 12 to 14 carry no operations of the model; the bench's own window checks go there.
+    # The loop updates of symbols 13 to 16 meet no operation of the model, so
+    # the bench's own checks in the update window go there.
     stim, ops, block = case.run(records[-1]["last"] + 1300, taps)
 
     symbols = block.symbols
     expect(symbols[8].held[0] and not symbols[8].held[1], "az holds on a bad slope while el runs")
     expect(symbols[8].steer_az == slope_az and symbols[9].steer_az == slope_az, "az repeats its last good slope")
     expect(symbols[9].steer_el != symbols[7].steer_el, "el moves while az holds")
-    expect(symbols[10].steer_az != slope_az, "the rewritten az slope runs again")
+    expect(symbols[10].steer_az != 0x23456 and not symbols[10].held[0], "the rewritten az slope runs again")
+    expect(symbols[10].held[1], "el holds on its bad slope")
     theta = [s.steer_az for s in symbols[12:]], [s.steer_el for s in symbols[12:]]
     expect(len(set(theta[0])) == 1 and len(set(theta[1])) == 1, "slopes stay fixed in the bench's window")
     return stim, ops, block
@@ -513,7 +526,7 @@ def case_ahb(taps):
                case.send(start + PITCH, offsets, faults={2: ("gap", 512)}),
                case.send(start + 2 * PITCH, offsets)]
 
-    cycle = after_loop(records[-1])
+    cycle = quiet(records, len(records) - 1)
     cycle = case.reads(cycle, [m.SYMBOL_COUNT, m.DROP_COUNT, m.STATUS])
     steps = [
         (m.IRQ_ENABLE, 0x1), (m.STATUS, 0x1), (m.IRQ_ENABLE, 0xFFFFFFFF),

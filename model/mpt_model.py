@@ -332,6 +332,7 @@ class Symbol:
     steer_az: int = 0
     steer_el: int = 0
     held: tuple = (False, False)
+    integ: tuple = (0, 0)
 
 
 class Block:
@@ -406,6 +407,10 @@ class Block:
             self._set_sticky(3)
             return None
         return to_signed(data, WORD_BITS[word])
+
+    def _peek_word(self, word):
+        data, _ = decode(self.words[word][0], WORD_BITS[word])
+        return None if data is None else to_signed(data, WORD_BITS[word])
 
     def _write_word(self, word, value):
         bits = WORD_BITS[word]
@@ -657,6 +662,7 @@ class Block:
                 self._write_word(axis, integ)
                 self._write_word(2 + axis, theta)
         symbol.held = tuple(held)
+        symbol.integ = (self._peek_word(0), self._peek_word(1))
 
         for axis in range(2):
             theta = self._read_word(2 + axis)

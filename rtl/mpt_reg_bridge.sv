@@ -92,7 +92,6 @@ module mpt_reg_bridge (
   logic armed;
   logic fresh;
   logic pending;
-  logic withdrawn;
   logic accept;
   logic answer;
   logic [31:0] hold_rdata;
@@ -110,16 +109,15 @@ module mpt_reg_bridge (
 
   assign accept = armed & request_seen & ~pending & ~acknowledge;
 
-  // A request that was lowered before its answer came back is answered to
-  // nobody. Its acknowledge would otherwise complete the next access.
-  assign answer = pending & resp_valid & request_seen & ~withdrawn;
+  // A request lowered by a fabric reset before its answer came back gets no
+  // acknowledge. The probe after that reset absorbs one that was already raised.
+  assign answer = pending & resp_valid & request_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed       <= 1'b0;
       fresh       <= 1'b1;
       pending     <= 1'b0;
-      withdrawn   <= 1'b0;
       acknowledge <= 1'b0;
       req_valid   <= 1'b0;
     end else begin
@@ -137,12 +135,6 @@ module mpt_reg_bridge (
         pending <= 1'b1;
       end else if (resp_valid) begin
         pending <= 1'b0;
-      end
-
-      if (accept) begin
-        withdrawn <= 1'b0;
-      end else if (pending && !request_seen) begin
-        withdrawn <= 1'b1;
       end
 
       if (answer || (accept && fresh)) begin
