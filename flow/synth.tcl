@@ -44,9 +44,24 @@ set file [open $script w]
 puts $file "strash; dch; map -B 0.9; topo; stime -c; buffer -c; upsize -c; dnsize -c"
 close $file
 
-set liberty_args {}
-foreach lib [corner_libs SS [lindex $vt_order 0]] { lappend liberty_args -liberty $lib }
-abc -script $script {*}$liberty_args {*}$dont_use_args -constr $constraints -D $period_ps
+# Yosys drops all but the last file when it merges several Liberty files
+# for ABC, which leaves ABC without inverters and crashes it. The logic
+# libraries share their templates, so their cells go into one file instead.
+set merged $build_dir/abc_cells.lib
+set output [open $merged w]
+set header 1
+foreach lib [lsearch -all -inline -not [corner_libs SS [lindex $vt_order 0]] *_SEQ_*] {
+  set file [open $lib]
+  set lines [split [string trimright [read $file]] "\n"]
+  close $file
+  set first [lsearch -regexp $lines {^\s*cell\s*\(}]
+  if {$header} { puts $output [join [lrange $lines 0 $first-1] "\n"] }
+  puts $output [join [lrange $lines $first end-1] "\n"]
+  set header 0
+}
+puts $output "}"
+close $output
+abc -script $script -liberty $merged {*}$dont_use_args -constr $constraints -D $period_ps
 setundef -zero
 splitnets
 opt_clean -purge

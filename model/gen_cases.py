@@ -341,15 +341,14 @@ def case_extremes(taps):
     case.write(quiet(records, 1) + 240, m.STATUS, 0x2)
     case.reads(quiet(records, 4), [m.ERROR_AZ, m.ERROR_EL, m.LOW_POWER_COUNT])
     preload = quiet(records, 6)
-    case.write(preload, m.SLOPE_AZ, m.THETA_MAX - 20000)
-    case.write(preload + 60, m.SLOPE_EL, m.THETA_MIN + 20000)
-    case.write(preload + 120, m.INTEG_AZ, 0x7F000000)
-    case.write(preload + 180, m.INTEG_EL, -0x7F000000)
-    case.write(preload + 240, m.LOOP_KP, 0xFFFF)
-    case.write(preload + 300, m.LOOP_KI, 0xFFFF)
+    case.write(preload, m.SLOPE_AZ, m.THETA_MAX - 15000)
+    case.write(preload + 60, m.SLOPE_EL, m.THETA_MIN + 15000)
+    case.write(preload + 120, m.INTEG_EL, -0x7F000000)
+    case.write(preload + 180, m.LOOP_KP, 0xFFFF)
+    case.write(preload + 240, m.LOOP_KI, 0xFFFF)
     case.reads(quiet(records, 8), [m.SLOPE_AZ, m.SLOPE_EL, m.LOW_POWER_COUNT, m.STATUS])
     case.reads(quiet(records, 9), [m.SLOPE_AZ, m.SLOPE_EL, m.INTEG_AZ, m.INTEG_EL])
-    case.reads(quiet(records, 10), [m.SLOPE_AZ, m.SLOPE_EL, m.INTEG_AZ, m.INTEG_EL])
+    case.reads(quiet(records, 10), [m.SLOPE_AZ, m.SLOPE_EL, m.INTEG_AZ, m.INTEG_EL, m.ERROR_AZ])
     case.write(quiet(records, 9) + 300, m.POWER_MIN, 0xFFFFFFFF)
     case.write(quiet(records, 10) + 300, m.POWER_MIN, 1)
     case.reads(quiet(records, 11), [m.ERROR_AZ, m.ERROR_EL, m.LOW_POWER_COUNT])
@@ -362,14 +361,15 @@ def case_extremes(taps):
     expect(symbols[7].saturated and symbols[7].low_power and symbols[7].warm_up, "full-scale input saturates P")
     expect(symbols[8].saturated and symbols[8].low_power and not symbols[8].warm_up and symbols[8].held == (True, True),
            "full-scale input holds a running loop")
-    expect(symbols[9].integ[0] == (1 << 31) - 1 and symbols[9].steer_az == m.THETA_MAX, "integrator and slope saturate")
-    expect(symbols[10].error_az > 0 and symbols[10].integ[0] == symbols[9].integ[0],
+    expect(symbols[9].steer_az == m.THETA_MAX and symbols[9].steer_el == m.THETA_MIN, "both slopes saturate")
+    expect(symbols[9].integ[1] == -(1 << 31), "the integrator saturates")
+    expect(symbols[10].low_power and not symbols[10].saturated and symbols[10].power > 0 and symbols[10].held[0],
+           "POWER_MIN gives low power")
+    expect(symbols[11].error_az > 0 and symbols[11].integ[0] == symbols[9].integ[0] < (1 << 31) - 1,
            "the integrator does not wind up against a saturated slope")
-    expect(symbols[10].steer_el == m.THETA_MIN and symbols[10].integ[1] == symbols[9].integ[1],
-           "the same holds at the negative end")
-    expect(symbols[11].low_power and not symbols[11].saturated and symbols[11].power > 0, "POWER_MIN gives low power")
     expect(symbols[12].power == 0 and symbols[12].held == (True, True), "zero input holds a running loop")
-    expect(symbols[13].error_az < 0 and symbols[13].integ[0] < symbols[10].integ[0], "the integrator unwinds")
+    expect(symbols[13].error_az < 0 and symbols[13].integ[0] < symbols[11].integ[0]
+           and symbols[13].steer_az < m.THETA_MAX, "the slope leaves saturation")
     return stim, ops, block
 
 

@@ -18,9 +18,9 @@ THETA_MIN = -(1 << 19)
 WORD_BITS = (32, 32, 20, 20)
 
 # CYCLE ASSUMPTIONS
-# The block's exact latencies are free within the budget of the plan, so the
-# model places each internal event at a nominal cycle and records the window
-# in which the RTL may place it. Operations are checked against the windows.
+# The internal latencies of the RTL are not fixed, so the model places each
+# internal event at a nominal cycle and records the window in which the RTL may
+# place it. Operations are checked against the windows.
 REGISTER_EFFECT = 40
 REGISTER_GUARD = 100
 SWEEP_GUARD = 300
@@ -731,7 +731,8 @@ class Block:
                 tags.add("loop")
             conflicts = self._conflicts(low, high, tags)
             if conflicts:
-                raise ModelError(f"operation at cycle {op.cycle} on {op.address:#x} meets event window {conflicts[0][:2]}")
+                raise ModelError(f"operation at cycle {op.cycle} on {op.address:#x} "
+                                 f"meets event window {conflicts[0][:2]}")
 
             if op.kind == WRITE and op.address == ECC_INJECT:
                 injected.append((op.cycle, op.data >> 16 & 3, op.data))

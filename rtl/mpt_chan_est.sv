@@ -162,18 +162,20 @@ module mpt_chan_est (
     step_age <= word_age;
   end
 
-  // (4 N + d (N - P) + 2) >> 2 with saturation
-  logic signed [20:0] sum_i;
-  logic signed [20:0] sum_q;
+  // (4 N + d (N - P) + 2) >> 2
+  // N and P are despread 12-bit pilots times four, so the result stays within
+  // +/-20477 and the 16-bit saturation of the formula never acts.
+  logic signed [17:0] sum_i;
+  logic signed [17:0] sum_q;
 
-  assign sum_i = (21'(newest_i) <<< 2)
-               + (step_age[1] ? (21'(slope_i) <<< 1) : 21'sd0)
-               + (step_age[0] ? 21'(slope_i) : 21'sd0)
-               + 21'sd2;
-  assign sum_q = (21'(newest_q) <<< 2)
-               + (step_age[1] ? (21'(slope_q) <<< 1) : 21'sd0)
-               + (step_age[0] ? 21'(slope_q) : 21'sd0)
-               + 21'sd2;
+  assign sum_i = (18'(newest_i) <<< 2)
+               + (step_age[1] ? (18'(slope_i) <<< 1) : 18'sd0)
+               + (step_age[0] ? 18'(slope_i) : 18'sd0)
+               + 18'sd2;
+  assign sum_q = (18'(newest_q) <<< 2)
+               + (step_age[1] ? (18'(slope_q) <<< 1) : 18'sd0)
+               + (step_age[0] ? 18'(slope_q) : 18'sd0)
+               + 18'sd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -184,18 +186,7 @@ module mpt_chan_est (
   end
 
   always_ff @(posedge clk) begin
-    estimate <= {saturate(sum_i), saturate(sum_q)};
+    estimate <= {sum_i[17:2], sum_q[17:2]};
   end
-
-  function automatic logic [15:0] saturate(input logic signed [20:0] value);
-    logic signed [18:0] shifted;
-    shifted = 19'(value >>> 2);
-    if (shifted > 19'sd32767) begin
-      return 16'h7fff;
-    end else if (shifted < -19'sd32768) begin
-      return 16'h8000;
-    end
-    return shifted[15:0];
-  endfunction
 
 endmodule

@@ -104,7 +104,9 @@ module mpt_freq_interp #(
     end
   end
 
-  // Rounding and saturation
+  // Rounding
+  // Estimates stay within +/-20477 and the coefficients of one offset sum to at
+  // most 1.4 in magnitude, so the weight fits 16 bits and is never saturated.
   logic signed [34:0] total [2];
 
   always_comb begin
@@ -120,19 +122,8 @@ module mpt_freq_interp #(
     if (!rst_n) begin
       weight <= '0;
     end else if (pair_valid) begin
-      weight <= {saturate(total[0]), saturate(total[1])};
+      weight <= {total[0][29:14], total[1][29:14]};
     end
   end
-
-  function automatic logic [15:0] saturate(input logic signed [34:0] value);
-    logic signed [20:0] shifted;
-    shifted = 21'(value >>> 14);
-    if (shifted > 21'sd32767) begin
-      return 16'h7fff;
-    end else if (shifted < -21'sd32768) begin
-      return 16'h8000;
-    end
-    return shifted[15:0];
-  endfunction
 
 endmodule

@@ -930,17 +930,24 @@ module calpe_mpt_tb;
 
   task automatic window_service(input int next_op);
     int start;
+    int window_end;
     if (test_name != "ecc" || windows_done >= WINDOWS || sum_first_seen == window_first_handled) begin
       return;
     end
-    window_first_handled = sum_first_seen;
-    start = sum_first_cycle;
-    if (next_op < start + BINS + 600 || last_model_access > start - 100 || last_model_inject > start - COUNT_WINDOW
-        || reset_op_between(start - COUNT_WINDOW, start + BINS + 600)) begin
+
+    // The reads ahead of the window go into the last 300 cycles of the playback.
+    start = sum_first_cycle + BINS - 300;
+    window_end = sum_first_cycle + BINS + 600;
+    if (cycle_now < start) begin
       return;
     end
-    if (cycle_now > start + BINS - 200) begin
-      note($sformatf("loop window %0d: symbol from cycle %0d seen too late", windows_done, start));
+    window_first_handled = sum_first_seen;
+    if (next_op < window_end || last_model_inject > start - COUNT_WINDOW
+        || reset_op_between(start - COUNT_WINDOW, window_end)) begin
+      return;
+    end
+    if (cycle_now > start + 150) begin
+      note($sformatf("loop window %0d: playback from cycle %0d seen too late", windows_done, sum_first_cycle));
       return;
     end
     loop_window(windows_done);
