@@ -43,7 +43,6 @@ module mpt_back (
   // BEAMS
 
   logic        beam_valid;
-  logic        beam_first;
   logic        beam_last;
   logic        beam_hold;
   logic [31:0] beam_sum;
@@ -60,7 +59,6 @@ module mpt_back (
     .play_weight (play_weight),
     .play_hold   (play_hold),
     .beam_valid  (beam_valid),
-    .beam_first  (beam_first),
     .beam_last   (beam_last),
     .beam_hold   (beam_hold),
     .beam_sum    (beam_sum),
@@ -86,7 +84,6 @@ module mpt_back (
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .beam_valid     (beam_valid),
-    .beam_first     (beam_first),
     .beam_last      (beam_last),
     .beam_hold      (beam_hold),
     .beam_sum       (beam_sum),

@@ -4,13 +4,12 @@ module mpt_correlator (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        beam_valid,
-  input  logic        beam_first,
   input  logic        beam_last,
   input  logic        beam_hold,
   input  logic [31:0] beam_sum,
   input  logic [31:0] beam_az,
   input  logic [31:0] beam_el,
-  output logic        dump_valid,       // pulse, accumulators hold until the next first term
+  output logic        dump_valid,       // pulse, the dump_* values hold in this cycle only
   output logic        dump_hold,
   output logic [39:0] dump_az,
   output logic [39:0] dump_el,
@@ -25,33 +24,36 @@ module mpt_correlator (
   // CONTROL PIPELINE
 
   logic product_valid;
-  logic product_first;
   logic product_last;
   logic product_hold;
+  logic half_valid;
+  logic half_last;
+  logic half_hold;
   logic term_valid;
-  logic term_first;
   logic term_last;
   logic term_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
-      product_first <= 1'b0;
       product_last  <= 1'b0;
       product_hold  <= 1'b0;
+      half_valid    <= 1'b0;
+      half_last     <= 1'b0;
+      half_hold     <= 1'b0;
       term_valid    <= 1'b0;
-      term_first    <= 1'b0;
       term_last     <= 1'b0;
       term_hold     <= 1'b0;
     end else begin
       product_valid <= beam_valid;
-      product_first <= beam_first;
       product_last  <= beam_last;
       product_hold  <= beam_hold;
-      term_valid    <= product_valid;
-      term_first    <= product_first;
-      term_last     <= product_last;
-      term_hold     <= product_hold;
+      half_valid    <= product_valid;
+      half_last     <= product_last;
+      half_hold     <= product_hold;
+      term_valid    <= half_valid;
+      term_last     <= half_last;
+      term_hold     <= half_hold;
     end
   end
 
@@ -91,23 +93,33 @@ module mpt_correlator (
 
   // TERMS
 
-  logic [32:0] term [TERMS];
+  logic signed [24:0] term_high [TERMS];
+  logic signed [25:0] term_low [TERMS];
+  logic [32:0]        term [TERMS];
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < TERMS; index++) begin
-      term[index] <= ((33'(product_high_i[index]) + 33'(product_high_q[index])) <<< 8) + 33'(product_low_i[index]) + 33'(product_low_q[index]);
+      term_high[index] <= 25'(product_high_i[index]) + 25'(product_high_q[index]);
+      term_low[index]  <= 26'(product_low_i[index]) + 26'(product_low_q[index]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < TERMS; index++) begin
+      term[index] <= (33'(term_high[index]) <<< 8) + 33'(term_low[index]);
     end
   end
 
   // ACCUMULATORS
 
-  // The accumulators sit behind a clock gate opened by term_valid, so the
-  // single-cycle add and saturate loop carries no hold multiplexer.
+  // The accumulators sit behind a clock gate, so the single-cycle add and
+  // saturate loop carries no hold multiplexer. They clear on the dump edge,
+  // when the divider takes their values, which keeps the clear out of the loop.
   logic accumulator_clock;
 
   mpt_clock_gate u_accumulator_gate (
     .clk     (clk),
-    .enable  (term_valid),
+    .enable  (term_valid | dump_valid),
     .scan_en (scan_en),
     .rst_n   (rst_n),
     .gclk    (accumulator_clock)
@@ -115,15 +127,13 @@ module mpt_correlator (
 
   logic [39:0] accumulator [TERMS];
   logic [2:0]  saturated;
-  logic [39:0] base [TERMS];
   logic [40:0] total [TERMS];
   logic [2:0]  overflow;
   logic [39:0] accumulator_next [TERMS];
 
   always_comb begin
     for (int index = 0; index < TERMS; index++) begin
-      base[index]     = term_first ? '0 : accumulator[index];
-      total[index]    = {base[index][39], base[index]} + {{8{term[index][32]}}, term[index]};
+      total[index]    = {accumulator[index][39], accumulator[index]} + {{8{term[index][32]}}, term[index]};
       overflow[index] = total[index][40] ^ total[index][39];
       if (!overflow[index]) begin
         accumulator_next[index] = total[index][39:0];
@@ -136,7 +146,7 @@ module mpt_correlator (
   end
 
   always_ff @(posedge accumulator_clock) begin
-    if (!rst_n) begin
+    if (!rst_n || dump_valid) begin
       for (int index = 0; index < TERMS; index++) begin
         accumulator[index] <= '0;
       end
@@ -145,7 +155,7 @@ module mpt_correlator (
       for (int index = 0; index < TERMS; index++) begin
         accumulator[index] <= accumulator_next[index];
       end
-      saturated <= (term_first ? 3'b000 : saturated) | overflow;
+      saturated <= saturated | overflow;
     end
   end
 

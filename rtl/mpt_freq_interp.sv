@@ -7,8 +7,8 @@ module mpt_freq_interp #(
   input  logic        scan_en,
   input  logic        estimate_valid,   // shifts one position into the window
   input  logic [31:0] estimate,
-  input  logic        tap_valid,        // the window holds the taps of this subcarrier
-  input  logic [1:0]  tap_offset,       // k mod 4
+  input  logic        tap_valid,        // the window holds the taps of this subcarrier in the next cycle
+  input  logic [1:0]  tap_offset,       // k mod 4, with tap_valid
   output logic [31:0] weight            // I in 31:16, Q in 15:0
 );
 
@@ -35,38 +35,39 @@ module mpt_freq_interp #(
   end
 
   // Stage valid flags
+  logic multiply_valid;
   logic partial_valid;
-  logic product_valid;
   logic pair_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      partial_valid <= 1'b0;
-      product_valid <= 1'b0;
-      pair_valid    <= 1'b0;
+      multiply_valid <= 1'b0;
+      partial_valid  <= 1'b0;
+      pair_valid     <= 1'b0;
     end else begin
-      partial_valid <= tap_valid;
-      product_valid <= partial_valid;
-      pair_valid    <= product_valid;
+      multiply_valid <= tap_valid;
+      partial_valid  <= multiply_valid;
+      pair_valid     <= partial_valid;
     end
   end
 
   // MULTIPLIERS
+  // The coefficients of the offset are registered beside the multipliers, a cycle
+  // ahead of the window, so that the offset select is off the multiplier path.
   // Each coefficient is split into an unsigned low byte and a signed high byte,
-  // so that the 16x16 product takes two stages.
+  // so that the 16x16 product is summed in the next stage.
   logic signed [24:0] partial_low  [TAPS][2];
   logic signed [23:0] partial_high [TAPS][2];
-  logic signed [31:0] product      [TAPS][2];
 
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
     logic signed [15:0] coefficient;
 
-    always_comb begin
+    always_ff @(posedge clk) begin
       case (tap_offset)
-        2'd0: coefficient = mpt_coeff_pkg::coeff(TAPS, 0, tap);
-        2'd1: coefficient = mpt_coeff_pkg::coeff(TAPS, 1, tap);
-        2'd2: coefficient = mpt_coeff_pkg::coeff(TAPS, 2, tap);
-        default: coefficient = mpt_coeff_pkg::coeff(TAPS, 3, tap);
+        2'd0: coefficient <= mpt_coeff_pkg::coeff(TAPS, 0, tap);
+        2'd1: coefficient <= mpt_coeff_pkg::coeff(TAPS, 1, tap);
+        2'd2: coefficient <= mpt_coeff_pkg::coeff(TAPS, 2, tap);
+        default: coefficient <= mpt_coeff_pkg::coeff(TAPS, 3, tap);
       endcase
     end
 
@@ -80,25 +81,26 @@ module mpt_freq_interp #(
         partial_low[tap][part]  <= operand * $signed({1'b0, coefficient[7:0]});
         partial_high[tap][part] <= operand * $signed(coefficient[15:8]);
       end
-
-      always_ff @(posedge clk) begin
-        product[tap][part] <= 32'(partial_low[tap][part]) + (32'(partial_high[tap][part]) <<< 8);
-      end
     end
   end
 
   // ADDER TREE
+  // Products of two taps per pair, from their four partial products
   logic signed [32:0] pair_sum [PAIRS][2];
 
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
     for (genvar part = 0; part < 2; part++) begin : g_part
       if (2 * pair + 1 < TAPS) begin : g_two
         always_ff @(posedge clk) begin
-          pair_sum[pair][part] <= 33'(product[2 * pair][part]) + 33'(product[2 * pair + 1][part]);
+          pair_sum[pair][part] <= 33'(partial_low[2 * pair][part])
+                                + (33'(partial_high[2 * pair][part]) <<< 8)
+                                + 33'(partial_low[2 * pair + 1][part])
+                                + (33'(partial_high[2 * pair + 1][part]) <<< 8);
         end
       end else begin : g_one
         always_ff @(posedge clk) begin
-          pair_sum[pair][part] <= 33'(product[2 * pair][part]);
+          pair_sum[pair][part] <= 33'(partial_low[2 * pair][part])
+                                + (33'(partial_high[2 * pair][part]) <<< 8);
         end
       end
     end

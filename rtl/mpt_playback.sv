@@ -56,9 +56,9 @@ module mpt_playback #(
   // loaded one step ahead of the cycle it describes.
   localparam int PREFILL_LEAD = 1;
   localparam int EST_LEAD = TAPS + 4;
-  localparam int SYM_LEAD = TAPS + 6;
-  localparam int UNPACK_LEAD = TAPS + 9;
-  localparam int PLAY_LEAD = TAPS + 10;
+  localparam int SYM_LEAD = TAPS + 5;
+  localparam int UNPACK_LEAD = TAPS + 8;
+  localparam int PLAY_LEAD = TAPS + 9;
   localparam int STEP_IDLE = PLAY_LEAD + 1024;
 
   // CLEAR SWEEP
@@ -84,6 +84,7 @@ module mpt_playback #(
 
   logic       closable;
   logic       open_now;
+  logic       disabled_first;
   logic       opening;
   logic [3:0] joining;
   logic [3:0] joined_next;
@@ -97,9 +98,10 @@ module mpt_playback #(
   assign closable = (window_left == 5'd0) & (receiving == 4'd0);
   assign open_now = group_open & ~closable;
 
+  // With enable low no symbol opens, so its first bins start nothing.
   always_comb begin
     if (!open_now) begin
-      join_allowed = 4'hf;
+      join_allowed = {4{cfg_enable}};
     end else if (window_left != 5'd0) begin
       join_allowed = ~joined;
     end else begin
@@ -107,13 +109,14 @@ module mpt_playback #(
     end
   end
 
-  assign opening = ~open_now & (first_seen != 4'd0);
+  assign disabled_first = ~open_now & (first_seen != 4'd0) & ~cfg_enable;
+  assign opening = ~open_now & (first_seen != 4'd0) & cfg_enable;
   assign joining = first_seen & join_allowed;
   assign joined_next = (opening ? 4'd0 : joined) | joining;
   assign finished_next = finished | frame_done;
 
-  // Symbols before the end of the sweep and symbols seen with enable low are ignored.
-  assign ignored_next = opening ? (clear_write | ~cfg_enable) : ~group_active;
+  // A symbol that opens before the end of the sweep is ignored.
+  assign ignored_next = opening ? clear_write : ~group_active;
   assign dropped_before = dropped & ~opening;
 
   // Drop, counted once per symbol
@@ -149,7 +152,7 @@ module mpt_playback #(
       dropped      <= dropped_before | drop;
       group_active <= ~ignored_next;
 
-      // The input phase counts every symbol after the sweep, played or not.
+      // The input phase counts every symbol that opens after the sweep, played or dropped.
       if (opening && !clear_write) begin
         input_phase <= input_phase + 2'd1;
       end
@@ -176,11 +179,13 @@ module mpt_playback #(
 
   assign warm = warm_count < 4'(WARM_SYMBOLS);
   assign restart = drop
-                 | (opening & (ignored_next | phase_pending | cfg_phase_write))
+                 | disabled_first
+                 | (opening & (phase_pending | cfg_phase_write))
                  | (cfg_enable & ~enable_before);
 
-  // A PILOT_PHASE write applies to the next symbol to open. A write in the cycle of
-  // an opening also stays pending, because the register may change a cycle later.
+  // A PILOT_PHASE write restarts the warm-up at the next symbol to open. The
+  // write pulse comes with the new register value, so a write in the cycle of an
+  // opening belongs to that symbol.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase_pending <= 1'b0;
@@ -188,14 +193,14 @@ module mpt_playback #(
       warm_count    <= '0;
       warm_up       <= 1'b1;
     end else begin
-      phase_pending <= cfg_phase_write | (phase_pending & ~opening);
+      phase_pending <= (cfg_phase_write | phase_pending) & ~opening;
       enable_before <= cfg_enable;
       if (restart) begin
         warm_count <= '0;
       end else if (ready && warm) begin
         warm_count <= warm_count + 4'd1;
       end
-      warm_up <= warm | (~open_now & (phase_pending | ~cfg_enable));
+      warm_up <= warm;
     end
   end
 
@@ -231,7 +236,10 @@ module mpt_playback #(
   assign unpack_lane = step - 11'(UNPACK_LEAD);
   assign play_lane = step - 11'(PLAY_LEAD);
 
-  // Estimate reads: TAPS back to back, then one a group of four subcarriers
+  // Estimate reads: TAPS back to back, then one a group of four subcarriers.
+  // At the shortest input gap and the largest skew a read of a word or position
+  // still leads the next symbol's write to it by about 100 cycles, so the order
+  // of reads and writes never depends on the slot schedule.
   assign est_now = (prefill_lane < 11'(TAPS))
                  | ((est_lane <= 11'd1016) & (est_lane[1:0] == 2'd0));
 

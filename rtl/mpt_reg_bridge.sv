@@ -27,7 +27,7 @@ module mpt_reg_bridge (
   logic        resync;
   logic        start_probe;
   logic        start;
-  logic        answered;
+  logic        acknowledged;
   logic        acknowledge;
   logic        acknowledge_seen;
   logic [11:2] hold_addr;
@@ -46,15 +46,16 @@ module mpt_reg_bridge (
     .q     (acknowledge_seen)
   );
 
-  // After either reset the first request is a probe, a read of ID. A request
-  // raised before the slave sees a compute reset can reach the compute half just
-  // after that reset ends, so the compute half answers its first request
-  // without performing it, and the probe takes that slot.
-  assign answered    = request & acknowledge_seen;
-  assign start_probe = resync & ~request & ~acknowledge_seen & ~cancel;
-  assign start       = issue | start_probe;
-  assign ready       = ~request & ~acknowledge_seen & ~resync;
-  assign done        = answered & ~probe;
+  // After either reset the first request is a probe, a read of ID whose answer
+  // is dropped. A request raised before the slave sees a compute reset can reach
+  // the compute half just after that reset ends, so the compute half answers its
+  // first request without performing it. After a fabric reset the probe takes
+  // any acknowledge still owed to the request that the reset dropped.
+  assign acknowledged = request & acknowledge_seen;
+  assign start_probe  = resync & ~request & ~acknowledge_seen & ~cancel;
+  assign start        = issue | start_probe;
+  assign ready        = ~request & ~acknowledge_seen & ~resync;
+  assign done         = acknowledged & ~probe;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -65,7 +66,7 @@ module mpt_reg_bridge (
       request <= 1'b0;
       probe   <= 1'b0;
       resync  <= 1'b1;
-    end else if (answered) begin
+    end else if (acknowledged) begin
       request <= 1'b0;
       probe   <= 1'b0;
       if (probe) begin
@@ -109,8 +110,8 @@ module mpt_reg_bridge (
 
   assign accept = armed & request_seen & ~pending & ~acknowledge;
 
-  // A request lowered by a fabric reset before its answer came back gets no
-  // acknowledge. The probe after that reset absorbs one that was already raised.
+  // An answer that returns while the request is low gets no acknowledge. One
+  // that returns after a fabric reset, while the probe is up, completes the probe.
   assign answer = pending & resp_valid & request_seen;
 
   always_ff @(posedge clk) begin

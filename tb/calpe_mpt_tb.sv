@@ -9,13 +9,14 @@ module calpe_mpt_tb;
   localparam int OPS_DEPTH = 1 << 12;
   localparam int RESET_CYCLES = 20;
   localparam int BINS = 1024;
-  localparam int SWEEP_CYCLES = 256;
+  localparam int PITCH = 1152;               // one symbol and its gap at the full rate
+  localparam int CLEAR_CYCLES = 256;         // estimate memory clear after a compute reset
   localparam int LATENCY_LIMIT = 1202;
   localparam int SHOWN_ERRORS = 10;
   localparam int ACCESS_TIMEOUT = 400;       // hclk cycles
   localparam int IRQ_CYCLES = 12;            // hclk cycles for irq to follow a register change
   localparam int COUNT_WINDOW = 1300;        // clk cycles for an injected error to be found
-  localparam int DIRECTED_CYCLES = 60000;
+  localparam int DIRECTED_CYCLES = 80000;
   localparam real HCLK_PERIOD = 2.5;
   localparam real HCLK_OFFSET = 1.13;        // not a multiple of the clk period
   localparam real FLAG_ASSERT = 10.0;        // ns from rst_n falling until the slave must answer ERROR
@@ -349,6 +350,14 @@ module calpe_mpt_tb;
   logic [19:0] held_az = '0;
   logic [19:0] held_el = '0;
 
+  // Symbols of the bench's own, played after the case with constant bins, so that the loop
+  // keeps updating. Their sum beam is checked for framing only.
+  localparam logic [23:0] OWN_BIN = {12'd400, 12'd300};
+  int own_start = 0;
+  int own_symbols = 0;
+  logic [19:0] own_az = '0;
+  logic [19:0] own_el = '0;
+
   // Line c is driven after edge c - 1 and sampled at edge c. Outputs seen here are sampled
   // at edge c too, which is the cycle that latency and the end marker count in.
   always @(negedge clk) begin
@@ -370,6 +379,13 @@ module calpe_mpt_tb;
     line = '0;
     if (cycle >= 0 && cycle < stim_lines && cycle < end_cycle) begin
       line = stim_mem[cycle][107:0];
+    end
+    if (own_symbols > 0 && cycle >= own_start && (cycle - own_start) / PITCH < own_symbols
+        && (cycle - own_start) % PITCH < BINS) begin
+      for (int q = 0; q < 4; q++) begin
+        line[27 * q +: 27] = {1'b1, (cycle - own_start) % PITCH == 0, (cycle - own_start) % PITCH == BINS - 1,
+                              OWN_BIN};
+      end
     end
     stream_line = line;
     for (int q = 0; q < 4; q++) begin
@@ -404,7 +420,7 @@ module calpe_mpt_tb;
     end
     if (in_compute_reset) begin
       in_compute_reset = 1'b0;
-      sum_allowed_from = cycle + SWEEP_CYCLES + BINS;
+      sum_allowed_from = cycle + CLEAR_CYCLES + BINS;
     end
 
     check_sum(cycle);
@@ -433,7 +449,7 @@ module calpe_mpt_tb;
     end
     if (cycle < sum_allowed_from) begin
       fail($sformatf("cycle %0d: sum_valid only %0d cycles after a compute reset", cycle,
-                     cycle - sum_allowed_from + SWEEP_CYCLES + BINS));
+                     cycle - sum_allowed_from + CLEAR_CYCLES + BINS));
     end
     if (sum_index < sum_expected) begin
       bin = sum_index % BINS;
@@ -442,6 +458,12 @@ module calpe_mpt_tb;
         fail($sformatf("cycle %0d: symbol %0d bin %0d expected data %h first %0d last %0d, seen %h %b %b",
                        cycle, sum_index / BINS, bin, expected, bin == 0, bin == BINS - 1, sum_data, sum_first,
                        sum_last));
+      end
+    end else if (sum_index < sum_expected + own_symbols * BINS) begin
+      bin = sum_index % BINS;
+      if (sum_first !== (bin == 0) || sum_last !== (bin == BINS - 1)) begin
+        fail($sformatf("cycle %0d: own symbol %0d bin %0d seen with first %b last %b", cycle,
+                       sum_index / BINS - symbols_expected, bin, sum_first, sum_last));
       end
     end else if (!surplus_reported) begin
       fail($sformatf("cycle %0d: sum_valid beyond the %0d expected symbols", cycle, symbols_expected));
@@ -502,6 +524,16 @@ module calpe_mpt_tb;
       end
       if (steer_index == 0 || latency > latency_max) latency_max = latency;
       if (steer_index == 0 || latency < latency_min) latency_min = latency;
+    end else if (steer_index < symbols_expected + own_symbols) begin
+      latency = cycle - (own_start + (steer_index - symbols_expected) * PITCH + BINS - 1);
+      if (steer_az !== own_az || steer_el !== own_el) begin
+        fail($sformatf("cycle %0d: steering of own symbol %0d expected az %h el %h, seen %h %h", cycle,
+                       steer_index - symbols_expected, own_az, own_el, steer_az, steer_el));
+      end
+      if (latency <= 0 || latency > LATENCY_LIMIT) begin
+        fail($sformatf("cycle %0d: steering of own symbol %0d comes %0d cycles after its last bin", cycle,
+                       steer_index - symbols_expected, latency));
+      end
     end else begin
       fail($sformatf("cycle %0d: steer_valid beyond the %0d expected symbols", cycle, symbols_expected));
     end
@@ -916,6 +948,7 @@ module calpe_mpt_tb;
   int windows_done = 0;
   int window_first_handled = 0;
   int window_last_inject = 0;
+  int window_closed = 0;
   logic [31:0] window_corrected = '0;
 
   function automatic bit reset_op_between(int from, int to);
@@ -974,7 +1007,7 @@ module calpe_mpt_tb;
       return;
     end
     read_reg(REG_ECC_CORRECTED, corrected, step);
-    if (windows_done > 0 && corrected !== window_corrected) begin
+    if (windows_done > 0 && last_model_access < window_closed && corrected !== window_corrected) begin
       fail($sformatf("%s: ECC_CORRECTED moved from %0d to %0d after the previous window", step, window_corrected,
                      corrected));
     end
@@ -1024,6 +1057,7 @@ module calpe_mpt_tb;
     end
     ecc_extra += 4;
     windows_done++;
+    window_closed = cycle_now;
   endtask
 
   task automatic finish_windows();
@@ -1033,7 +1067,95 @@ module calpe_mpt_tb;
       return;
     end
     while (cycle_now < window_last_inject + COUNT_WINDOW) idle_slot();
-    check_reg(REG_ECC_CORRECTED, window_corrected, '1, "loop window recount");
+    if (last_model_access < window_closed) begin
+      check_reg(REG_ECC_CORRECTED, window_corrected, '1, "loop window recount");
+    end
+  endtask
+
+  // The same checks over symbols of the bench's own. Each action type takes five or six of the
+  // six slots, and the first slot moves by 4 cycles, which covers the 120 cycles after sum_last.
+  // A write always comes before the injection into the same word, because an error found by the
+  // loop between an injection and a rewrite would count once more.
+  localparam int SWEEP_STARTS = 5;
+  localparam int SWEEP_ORDERS = 7;
+  localparam int SWEEP_SYMBOLS = SWEEP_STARTS * SWEEP_ORDERS;
+  int sweep_order [SWEEP_ORDERS][ACTIONS] = '{'{0, 2, 1, 3, 4, 5}, '{4, 5, 0, 1, 2, 3}, '{1, 3, 4, 0, 2, 5},
+                                              '{5, 4, 1, 3, 0, 2}, '{4, 0, 5, 2, 1, 3}, '{0, 1, 2, 4, 3, 5},
+                                              '{1, 0, 3, 2, 5, 4}};
+
+  task automatic window_sweep();
+    logic [31:0] symbols;
+    logic [31:0] low_power;
+    logic [31:0] drops;
+    logic [31:0] corrected;
+    logic [31:0] slope [2];
+    logic [31:0] integ [2];
+    int last_seen;
+    int sum_last_at;
+    int steer_goal;
+    int code;
+    int word;
+    string step;
+
+    // Zero gains and small integrators keep the slopes where they are
+    step = "window sweep";
+    write_reg(REG_LOOP_KP, 32'h0, step);
+    write_reg(REG_LOOP_KI, 32'h0, step);
+    write_reg(REG_CONTROL, 32'h3, step);
+    write_reg(REG_INTEG_AZ, 32'h0000_0100, step);
+    write_reg(REG_INTEG_EL, 32'hFFFF_FF00, step);
+    read_reg(REG_SLOPE_AZ, slope[0], step);
+    read_reg(REG_SLOPE_EL, slope[1], step);
+    read_reg(REG_SYMBOL_COUNT, symbols, step);
+    read_reg(REG_LOW_POWER_COUNT, low_power, step);
+    read_reg(REG_DROP_COUNT, drops, step);
+    read_reg(REG_ECC_CORRECTED, corrected, step);
+    own_az = slope[0][19:0];
+    own_el = slope[1][19:0];
+    last_seen = sum_last_seen;
+    own_start = cycle_now + 200;
+    own_symbols = SWEEP_SYMBOLS;
+
+    for (int symbol = 0; symbol < SWEEP_SYMBOLS; symbol++) begin
+      step = $sformatf("window sweep symbol %0d", symbol);
+      while (sum_last_seen == last_seen) idle_slot();
+      last_seen = sum_last_seen;
+      sum_last_at = sum_last_cycle;
+      steer_goal = steer_index + 1;
+      integ[0] = 32'h0000_1000 + 32'(symbol);
+      integ[1] = 32'hFFFF_F000 - 32'(symbol);
+
+      // Actions rotate through the slots, and the first one moves by 4 cycles
+      while (cycle_now < sum_last_at + 4 * (symbol % SWEEP_STARTS)) idle_slot();
+      for (int slot = 0; slot < ACTIONS; slot++) begin
+        code = sweep_order[symbol / SWEEP_STARTS][slot];
+        if (code < 2) begin
+          write_reg(code == 0 ? REG_INTEG_AZ : REG_INTEG_EL, integ[code], step);
+        end else begin
+          word = code - 2;
+          write_reg(REG_ECC_INJECT, inject_code(word, (symbol * 7 + 3 * word) % (word < 2 ? 39 : 26), -1), step);
+        end
+      end
+
+      // Software values stay, and every error is counted once
+      while (steer_index < steer_goal && cycle_now < sum_last_at + 400) idle_slot();
+      check_reg(REG_INTEG_AZ, integ[0], '1, step);
+      check_reg(REG_INTEG_EL, integ[1], '1, step);
+      check_reg(REG_SLOPE_AZ, slope[0], '1, step);
+      check_reg(REG_SLOPE_EL, slope[1], '1, step);
+      corrected += 32'd4;
+      check_reg(REG_ECC_CORRECTED, corrected, 32'h0000_FFFF, step);
+    end
+
+    // The loop really ran on every symbol
+    step = "window sweep";
+    check_reg(REG_SYMBOL_COUNT, symbols + SWEEP_SYMBOLS, '1, step);
+    check_reg(REG_LOW_POWER_COUNT, low_power, '1, step);
+    check_reg(REG_DROP_COUNT, drops, '1, step);
+    check_reg(REG_STATUS, 32'h0, 32'h0000_01F0, step);
+    if (steer_index != symbols_expected + SWEEP_SYMBOLS) begin
+      fail($sformatf("%s: %0d of %0d own steering updates", step, steer_index - symbols_expected, SWEEP_SYMBOLS));
+    end
   endtask
 
   // DIRECTED: AHB RESPONSES AND IRQ
@@ -1178,9 +1300,11 @@ module calpe_mpt_tb;
     ahb_result_t result;
     bit write;
     int polls;
+    int refused;
     string step;
     string outcome;
     logic [31:0] prior;
+    logic [31:0] integ;
 
     for (int i = 0; i < 10; i++) begin
       step = $sformatf("compute reset %0d (offset %0d, %0d cycles)", i, offsets[i], lengths[i]);
@@ -1194,7 +1318,7 @@ module calpe_mpt_tb;
       if (i == 4) begin
         write_reg(REG_IRQ_ENABLE, 32'h0000_0004, step);
         write_reg(REG_ECC_INJECT, inject_code(1, 6, -1), step);
-        read_reg(REG_INTEG_EL, shadow[0], step);
+        read_reg(REG_INTEG_EL, integ, step);
         wait_irq(1'b1, {step, ": irq before the reset"});
       end
 
@@ -1219,7 +1343,9 @@ module calpe_mpt_tb;
       // Every access while rst_n is low answers ERROR
       while (rst_n && !pulse_done) idle_slot();
       while (!rst_n && $realtime - rst_fall_time < FLAG_ASSERT) idle_slot();
+      refused = 0;
       while (!rst_n && pulse_end_time - $realtime > 15.0) begin
+        refused += 2;
         ahb_transfer(1'b0, REG_ID, '0, HSIZE_WORD, result);
         if (!result.error) fail({step, ": read of ID during rst_n answered OKAY"});
         ahb_transfer(1'b1, REG_LOOP_KP, 32'h0000_FFFF, HSIZE_WORD, result);
@@ -1245,7 +1371,8 @@ module calpe_mpt_tb;
       write_reg(REG_PILOT_PHASE, 32'h3, step);
       check_reset_values(REG_PILOT_PHASE, 32'h3, step);
       if (irq !== 1'b0) fail({step, ": irq still high after the reset"});
-      note($sformatf("%s: %s %s, %0d polls until OKAY", step, write ? "write" : "read", outcome, polls));
+      note($sformatf("%s: %s %s, %0d accesses refused in reset, %0d polls until OKAY", step,
+                     write ? "write" : "read", outcome, refused, polls));
     end
   endtask
 
@@ -1349,7 +1476,10 @@ module calpe_mpt_tb;
       end
       "reset_compute": directed_compute_reset();
       "reset_fabric": directed_fabric_reset();
-      "ecc": finish_windows();
+      "ecc": begin
+        finish_windows();
+        window_sweep();
+      end
       default: ;
     endcase
   endtask
@@ -1418,8 +1548,9 @@ module calpe_mpt_tb;
     wait (bus_done);
 
     // REPORT
-    if (steer_index > 0) begin
-      note($sformatf("steering latency %0d to %0d cycles over %0d symbols", latency_min, latency_max, steer_index));
+    if (symbols_expected > 0 && steer_index > 0) begin
+      note($sformatf("steering latency %0d to %0d cycles over the case's %0d symbols", latency_min, latency_max,
+                     symbols_expected));
       $display("FIGURE steer_latency_cycles %0d", latency_max);
     end
     if (test_name == "workload") begin
