@@ -1,4 +1,4 @@
-// Correlator accumulators for the two axes and the sum power.
+// Correlation terms of every subcarrier and their saturating per-symbol accumulators.
 module mpt_correlator (
   input  logic        clk,
   input  logic        rst_n,
