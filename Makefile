@@ -4,7 +4,19 @@ SHELL := /bin/bash
 TOP := calpe_mpt
 CONFIG := signoff/$(TOP).toml
 
-.PHONY: test signoff-function
+.PHONY: test signoff-function libs synth floorplan place cts route final
+
+BUILD := build/$(TOP)
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+TAPS ?= 2
+export BUILD_DIR := $(BUILD)
+export THREADS
+export TAPS
+export TMPDIR := /tmp
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+export RTL_FILES
+export RTL_INC :=
 
 # TEST (what CI runs first)
 test:
@@ -12,3 +24,80 @@ test:
 
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# KIT VIEWS
+# Liberty is unpacked into the build folder, since Yosys and ABC read it
+# many times over.
+$(BUILD)/lib/.done:
+	mkdir -p $(BUILD)/lib
+	for file in $(PLATFORM)/lib/NLDM/asap7sc7p5t_{AO,OA,INVBUF,SIMPLE,SEQ}_{L,R,SL}VT_{SS,FF,TT}_nldm_*.lib*; do \
+	  name=$$(basename $$file .gz); \
+	  case $$file in *.gz) gunzip -c $$file > $(BUILD)/lib/$$name ;; *) cp $$file $(BUILD)/lib/$$name ;; esac; \
+	done
+	cp $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(BUILD)/lib/
+	touch $@
+
+libs: $(BUILD)/lib/.done
+
+# STAGE INPUTS
+# A stage depends on a stamp of its own scripts' content, which flow/stamp.sh
+# rewrites only when that content changes.
+STAMPS := $(BUILD)/stamps
+inputs_synth := flow/setup.tcl flow/synth.tcl design.json $(RTL_FILES)
+inputs_floorplan := flow/setup.tcl flow/floorplan.tcl
+inputs_pdn := flow/setup.tcl flow/pdn.tcl
+inputs_place := flow/setup.tcl flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl constraints/func.sdc
+inputs_cts := flow/setup.tcl flow/cts.tcl constraints/func.sdc
+inputs_route := flow/setup.tcl flow/route.tcl constraints/func.sdc
+inputs_final := flow/setup.tcl flow/final.tcl constraints/func.sdc
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/%: FORCE
+	@flow/stamp.sh $@ $(inputs_$*)
+
+OPENROAD = openroad -exit -no_init -threads $(THREADS)
+
+# SYNTHESIS
+$(BUILD)/1_synth.v: $(BUILD)/lib/.done $(STAMPS)/synth
+	mkdir -p $(BUILD)/logs
+	yosys -c flow/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1
+
+synth: $(BUILD)/1_synth.v
+
+# FLOORPLAN AND GRID
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(STAMPS)/floorplan
+	$(OPENROAD) flow/floorplan.tcl > $(BUILD)/logs/2_floorplan.log 2>&1
+
+$(BUILD)/2_pdn.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/pdn
+	$(OPENROAD) flow/pdn.tcl > $(BUILD)/logs/2_pdn.log 2>&1
+
+floorplan: $(BUILD)/2_pdn.odb
+
+# PLACEMENT
+$(BUILD)/3_place.odb: $(BUILD)/2_pdn.odb $(STAMPS)/place
+	$(OPENROAD) flow/place.tcl > $(BUILD)/logs/3_place.log 2>&1
+
+place: $(BUILD)/3_place.odb
+
+# CLOCK TREE
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(STAMPS)/cts
+	$(OPENROAD) flow/cts.tcl > $(BUILD)/logs/4_cts.log 2>&1
+
+cts: $(BUILD)/4_cts.odb
+
+# ROUTING
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(STAMPS)/route
+	$(OPENROAD) flow/route.tcl > $(BUILD)/logs/5_route.log 2>&1
+
+route: $(BUILD)/5_route.odb
+
+# FINAL VIEWS
+$(BUILD)/final.odb: $(BUILD)/5_route.odb $(STAMPS)/final
+	$(OPENROAD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.sh
+	flow/gds.sh $(BUILD) > $(BUILD)/logs/6_gds.log 2>&1
+
+final: $(BUILD)/final.gds

@@ -46,3 +46,74 @@ set site asap7sc7p5t
 # SDC
 set func_sdc constraints/func.sdc
 set shift_sdc constraints/shift.sdc
+
+# VIEWS AND TIMING
+proc read_libraries {} {
+  global slow_libs macro_libs
+  foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
+}
+
+# From the clock tree on, hold is repaired at the fast corner too. The
+# SRAMs have one typical view, which serves both corners under its derate.
+set fast_libs [corner_libs FF $vt_order]
+proc read_corner_libraries {} {
+  global slow_libs fast_libs macro_libs
+  define_corners slow fast
+  foreach lib [concat $slow_libs $macro_libs] { read_liberty -corner slow $lib }
+  foreach lib [concat $fast_libs $macro_libs] { read_liberty -corner fast $lib }
+}
+
+proc read_views {} {
+  global tech_lef cell_lefs macro_lefs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+  read_libraries
+}
+
+# The flow times the functional SDC with scan_en left free, so that the
+# scan shift paths get hold repair with the functional ones. Sign-off holds
+# it by case analysis in each mode.
+set flow_sdc $func_sdc
+proc read_timing {sdc} {
+  global platform dont_use threads
+  set_thread_count $threads
+  read_sdc $sdc
+  unset_case_analysis [get_ports scan_en]
+  source $platform/setRC.tcl
+  # The kit gives M8 and M9 no resistance, which stops the grid analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  # Clock nets are estimated on M5 rather than the kit's average of all layers.
+  set_wire_rc -clock -layer M5
+  set_dont_use [get_lib_cells $dont_use]
+}
+
+# STAGE REPORTS
+# Each stage writes its worst paths and one summary line to runs of the
+# build folder, which the run records quote.
+proc report_stage {stage} {
+  global report_dir
+  set block [ord::get_db_block]
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report_dir/${stage}_setup.txt
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -digits 1 > $report_dir/${stage}_hold.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_electrical.txt
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  set file [open $report_dir/${stage}_summary.txt w]
+  puts $file [format "stage %s" $stage]
+  puts $file [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  puts $file [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $file [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  puts $file [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  puts $file [format "cells %d" $cells]
+  puts $file [format "cell_area_um2 %.1f" $area]
+  close $file
+}

@@ -7,7 +7,7 @@ foreach lib [concat $slow_libs $macro_libs] {
 }
 
 # RTL
-set taps [expr {[info exists ::env(TAPS)] ? $::env(TAPS) : 4}]
+set taps [expr {[info exists ::env(TAPS)] ? $::env(TAPS) : 2}]
 set include_args {}
 foreach dir $::env(RTL_INC) { lappend include_args -I $dir }
 read_slang {*}$include_args --top $design -G TAPS=$taps {*}$::env(RTL_FILES)

@@ -61,14 +61,20 @@ class Transmitter:
                 for q in range(4):
                     rows[q][k] = (0, 0)
                 continue
-            if kind == "full":
+            if kind in ("full", "quadrature", "quadrature_inverted"):
                 if pilot:
                     negative = signs[k]
                 else:
                     negative = self.rng.random() < 0.5
                 value = (FULL_LOW, FULL_LOW) if negative else (FULL_HIGH, FULL_HIGH)
+                if kind == "quadrature_inverted":
+                    value = (clamp12(-value[0]), clamp12(-value[1]))
                 for q in range(4):
                     rows[q][k] = value
+                if kind != "full":
+                    # Right half a quarter turn behind, so the azimuth term is -P
+                    for q in (1, 3):
+                        rows[q][k] = (value[1], clamp12(-value[0]))
                 continue
             if pilot:
                 sent = complex(-PILOT_AMPLITUDE if signs[k] else PILOT_AMPLITUDE, 0)
@@ -325,16 +331,25 @@ def case_pointing(taps):
 
 def case_extremes(taps):
     # Five full-scale symbols in a row fill every pilot position, so the last
-    # two (one in warm-up, one with the loop running) saturate P.
+    # two (one in warm-up, one with the loop running) saturate P. The quarter-turn
+    # symbols later saturate the azimuth term low. Four of inverted sign go first,
+    # because the extrapolation from opposite estimates raises the weights, which
+    # puts the unclipped term about 40% beyond the limit for every TAPS.
     case = Case("extremes", 606, az=0.6, el=-0.6)
     offsets = [0, 1, 2, 3]
     kinds = ["qpsk", "zero", "qpsk", "qpsk", "full", "full", "full", "full",
              "full", "qpsk", "qpsk", "qpsk", "zero", "qpsk", "qpsk"]
+    kinds += ["quadrature_inverted"] * 4 + ["quadrature"] * 4
+    wide = len(kinds)
+    kinds += ["qpsk"] * 5
     records = []
     for n, kind in enumerate(kinds):
         if n == 13:
             case.tx.az = -0.6
             case.tx.el = 0.6
+        if n == wide:
+            case.tx.az = -2.0
+            case.tx.el = 2.0
         records.append(case.send(START + n * PITCH, offsets, kind=kind))
 
     case.reads(quiet(records, 1), [m.LOW_POWER_COUNT, m.ERROR_AZ, m.STATUS])
@@ -352,8 +367,12 @@ def case_extremes(taps):
     case.write(quiet(records, 9) + 300, m.POWER_MIN, 0xFFFFFFFF)
     case.write(quiet(records, 10) + 300, m.POWER_MIN, 1)
     case.reads(quiet(records, 11), [m.ERROR_AZ, m.ERROR_EL, m.LOW_POWER_COUNT])
-    cycle = case.reads(quiet(records, len(records) - 1), [m.LOW_POWER_COUNT, m.SLOPE_AZ, m.SLOPE_EL, m.INTEG_AZ,
-                                                          m.INTEG_EL, m.STATUS])
+    case.reads(quiet(records, 14), [m.LOW_POWER_COUNT, m.SLOPE_AZ, m.SLOPE_EL, m.INTEG_AZ, m.INTEG_EL, m.STATUS])
+    case.reads(quiet(records, wide - 1), [m.LOW_POWER_COUNT, m.ERROR_AZ, m.ERROR_EL, m.INTEG_AZ, m.INTEG_EL])
+    for n in (wide + 1, wide + 2):
+        case.reads(quiet(records, n), [m.ERROR_AZ, m.ERROR_EL, m.INTEG_AZ, m.INTEG_EL, m.SLOPE_AZ, m.SLOPE_EL])
+    cycle = case.reads(quiet(records, len(records) - 1), [m.LOW_POWER_COUNT, m.ERROR_AZ, m.ERROR_EL, m.SLOPE_AZ,
+                                                          m.SLOPE_EL, m.INTEG_AZ, m.INTEG_EL, m.STATUS])
     stim, ops, block = case.run(cycle + 100, taps)
 
     symbols = block.symbols
@@ -370,6 +389,13 @@ def case_extremes(taps):
     expect(symbols[12].power == 0 and symbols[12].held == (True, True), "zero input holds a running loop")
     expect(symbols[13].error_az < 0 and symbols[13].integ[0] < symbols[11].integ[0]
            and symbols[13].steer_az < m.THETA_MAX, "the slope leaves saturation")
+    expect(symbols[wide - 1].az == -(1 << 39) and symbols[wide - 1].saturated
+           and symbols[wide - 1].held == (True, True),
+           "the azimuth term saturates low")
+    expect(symbols[wide].az < -symbols[wide].power < 0 < symbols[wide].power < symbols[wide].el,
+           "both axis terms exceed the sum power")
+    expect(symbols[wide].error_az == -(1 << 15) and symbols[wide].error_el == (1 << 15) - 1, "both errors saturate")
+    expect(symbols[wide + 1].integ == (-(1 << 31), (1 << 31) - 1), "the integrators saturate both ways")
     return stim, ops, block
 
 

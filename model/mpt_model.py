@@ -8,7 +8,7 @@ from gen_coeff_pkg import coefficients
 BINS = 1024
 POSITIONS = 256
 QUADRANTS = 4
-TAPS = 4
+TAPS = 2
 SKEW_MAX = 16
 IDLE_MIN = 128
 WARM_UP_SYMBOLS = 8

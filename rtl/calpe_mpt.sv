@@ -1,6 +1,6 @@
 // Monopulse pointing tracker top level.
 module calpe_mpt #(
-  parameter int TAPS = 4
+  parameter int TAPS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

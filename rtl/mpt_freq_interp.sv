@@ -1,6 +1,6 @@
 // Fixed-coefficient frequency interpolator giving one weight a cycle.
 module mpt_freq_interp #(
-  parameter int TAPS = 4
+  parameter int TAPS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

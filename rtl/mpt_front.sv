@@ -1,6 +1,6 @@
 // Four quadrant front ends and the common playback.
 module mpt_front #(
-  parameter int TAPS = 4
+  parameter int TAPS = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

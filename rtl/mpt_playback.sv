@@ -1,6 +1,6 @@
 // Symbol scheduler, quadrant alignment, symbol phases and warm-up.
 module mpt_playback #(
-  parameter int TAPS = 4
+  parameter int TAPS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

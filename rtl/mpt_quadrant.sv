@@ -1,6 +1,6 @@
 // Front end of one quadrant: framing, pilots, estimates, weights and symbol buffer.
 module mpt_quadrant #(
-  parameter int TAPS = 4
+  parameter int TAPS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

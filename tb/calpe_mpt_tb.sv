@@ -85,6 +85,7 @@ module calpe_mpt_tb;
   logic         hreadyout;
   logic         hresp;
   logic         irq;
+  logic         test_mode = 1'b0;
   logic [8:0]   scan_out;
 
   // Single-slave system: the slave's own hreadyout closes the bus.
@@ -130,7 +131,7 @@ module calpe_mpt_tb;
     .hresp       (hresp),
     .irq         (irq),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (9'b0),
     .scan_out    (scan_out)
   );
@@ -1294,6 +1295,24 @@ module calpe_mpt_tb;
     pulse_done = 1'b1;
   endtask
 
+  // Back-to-back reads of ID after rst_n rises, until the first OKAY
+  task automatic poll_after_release(input string step, output int polls);
+    ahb_result_t result;
+    polls = 0;
+    forever begin
+      ahb_transfer(1'b0, REG_ID, '0, HSIZE_WORD, result);
+      polls++;
+      if (!result.error) begin
+        if (result.rdata !== ID_VALUE) fail($sformatf("%s: first OKAY read of ID returned %h", step, result.rdata));
+        break;
+      end
+      if ($realtime - rst_rise_time > FLAG_RELEASE) begin
+        fail($sformatf("%s: still ERROR %0.1f ns after rst_n rose", step, $realtime - rst_rise_time));
+        break;
+      end
+    end
+  endtask
+
   task automatic directed_compute_reset();
     int offsets [10] = '{0, 2, 4, 6, 9, 12, 15, 19, 24, 30};    // clk cycles after the address is taken
     int lengths [10] = '{1, 80, 1, 3, 1, 120, 1, 2, 60, 1};
@@ -1354,19 +1373,7 @@ module calpe_mpt_tb;
       while (!pulse_done) idle_slot();
 
       // Poll until the flag clears, then the next accesses are exact
-      polls = 0;
-      forever begin
-        ahb_transfer(1'b0, REG_ID, '0, HSIZE_WORD, result);
-        polls++;
-        if (!result.error) begin
-          if (result.rdata !== ID_VALUE) fail($sformatf("%s: first OKAY read of ID returned %h", step, result.rdata));
-          break;
-        end
-        if ($realtime - rst_rise_time > FLAG_RELEASE) begin
-          fail($sformatf("%s: still ERROR %0.1f ns after rst_n rose", step, $realtime - rst_rise_time));
-          break;
-        end
-      end
+      poll_after_release(step, polls);
       check_reg(write ? REG_LOOP_KI : REG_LOOP_KP, 32'h0, '1, {step, ": first access after the flag clears"});
       write_reg(REG_PILOT_PHASE, 32'h3, step);
       check_reset_values(REG_PILOT_PHASE, 32'h3, step);
@@ -1374,6 +1381,39 @@ module calpe_mpt_tb;
       note($sformatf("%s: %s %s, %0d accesses refused in reset, %0d polls until OKAY", step,
                      write ? "write" : "read", outcome, refused, polls));
     end
+  endtask
+
+  // DIRECTED: COMPUTE RESET IN TEST MODE
+  // test_mode bypasses the reset synchronizer, so rst_n alone holds the compute domain. The
+  // pulse must still refuse accesses and leave every register at its reset value.
+  task automatic directed_test_mode_reset();
+    ahb_result_t result;
+    int polls;
+    string step;
+
+    step = "compute reset in test_mode";
+    write_reg(REG_LOOP_KP, 32'h0000_A5A5, step);
+    write_reg(REG_POWER_MIN, 32'h2468_0000, step);
+    write_reg(REG_PILOT_PHASE, 32'h1, step);
+    test_mode = 1'b1;
+
+    @(posedge clk);
+    #(0.1);
+    rst_n = 1'b0;
+    idle_clk_cycles(30);
+    ahb_transfer(1'b0, REG_ID, '0, HSIZE_WORD, result);
+    if (!result.error) fail({step, ": read of ID during rst_n answered OKAY"});
+    ahb_transfer(1'b1, REG_LOOP_KP, 32'h0000_FFFF, HSIZE_WORD, result);
+    if (!result.error) fail({step, ": write during rst_n answered OKAY"});
+    @(posedge clk);
+    #(0.1);
+    rst_n = 1'b1;
+
+    @(negedge hclk);
+    poll_after_release(step, polls);
+    test_mode = 1'b0;
+    check_reset_values(REG_ID, ID_VALUE, step);
+    note($sformatf("%s: %0d polls until OKAY", step, polls));
   endtask
 
   // DIRECTED: FABRIC RESET
@@ -1474,7 +1514,10 @@ module calpe_mpt_tb;
         directed_ahb();
         directed_irq();
       end
-      "reset_compute": directed_compute_reset();
+      "reset_compute": begin
+        directed_compute_reset();
+        directed_test_mode_reset();
+      end
       "reset_fabric": directed_fabric_reset();
       "ecc": begin
         finish_windows();
