@@ -19,87 +19,87 @@ First review
      - An azimuth error puts q0 and q2 at −ψ and q1 and q3 at +ψ. Without a quadrature factor Re{Δ·conj(Σ)} is zero on every subcarrier and the loop never moves.
      - serious
      - The difference beams carry the factor j of a phase-comparison monopulse. The plan states the sign of e against the phase lead and the slope update.
-     - ``pointing`` (both axes, both signs, against the model); ``model/loop_demo.py`` shows the closed loop converging (planned)
+     - ``pointing`` (0.3 rad on both axes, reversed after ten symbols, errors and slopes against the model) and ``workload``; ``model/loop_demo.py`` shows the closed loop converging
    * - R2
      - With first bins at t to t+3 the quadrants' symbol writes use all four cycle residues and hit the common playback read slot about 225 times a symbol. Pilot read-modify-writes collide the same way.
      - serious
      - Fixed read slots common to all quadrants, and a one-entry holding register for each write.
-     - ``skew`` at skews of 0, 1, 2, 3 and 16 cycles, bit-exact (planned)
+     - ``skew`` (skews of 0, 1, 2, 3 and 16 cycles in several quadrant orders, bit-exact)
    * - R3
      - One symbol count cannot serve extraction and playback, since the extractors need the next symbol's phase while the previous one is still played. A PILOT_PHASE or PRBS_SEED write between two quadrants' first bins split a symbol.
      - serious
      - An input phase and a played phase, both latched once per symbol at the earliest first bin or at ready, with the seed.
-     - ``phase_seed`` with mid-stream writes and skew (planned)
+     - ``phase_seed`` (PILOT_PHASE and PRBS_SEED written inside symbols, skews up to 16 cycles)
    * - R4
      - A preload of INTEG_AZ five cycles after the loop read v_az is erased by the write-back ten cycles later, although AHB answered OKAY. An injection in that window is lost too.
      - serious
      - A software write or injection between the loop's read and write-back cancels the write-back of that word.
-     - ``ecc`` with writes and injections spread over the update window (planned)
+     - ``ecc`` (integrator writes and injections spread over the 120 cycles after ``sum_last`` on 38 symbols)
    * - R5
      - A one-cycle rst_n pulse during a held request replays the write on reset registers, and a stale acknowledge completes the next access with old data.
      - serious
      - A compute-in-reset flag into hclk, ERROR and request drop while it is set, and a compute half that takes a request only after seeing it low since its reset.
-     - ``reset_compute`` with one-cycle and long pulses during reads and writes in flight (planned)
+     - ``reset_compute`` (pulses of 1 to 120 cycles at ten offsets within reads and writes in flight)
    * - R6
      - hresetn one hclk after a request clears the held address and data while the compute half captures them.
      - serious
      - Holding registers without reset that load only at a request or acknowledge; the fabric's acknowledge synchronizer resets to busy.
-     - ``reset_fabric`` with resets at several offsets in an access (planned)
+     - ``reset_fabric`` (pulses of 1 to 4 cycles at ten offsets within reads and writes of LOOP_KP)
    * - R7
      - A quadrant that restarts with a first at bin 600 has already written misplaced pilots, and a first five cycles after a last overwrites words not yet played.
      - serious
      - A quadrant stops writing both memories at its first framing error until its next first bin, and the warm-up restarts after any drop.
-     - ``framing`` with each framing error and recovery (planned)
+     - ``framing`` (a first at bin 600, an early last and the other framing errors, each followed by good symbols)
    * - R8
      - With rst_n low at power-up the gate enables go off and gated loop-state registers never see a reset edge, so the first scrub finds double errors.
      - serious
      - ``mpt_clock_gate`` forces its enable on while its domain is in reset.
-     - four-state reset simulation and ``reset_compute`` with gates closed (planned)
+     - planned: four-state reset simulation in Icarus. ``reset_compute`` resets with the state-word gates closed, but the words hold zero there, so it does not show the fault.
    * - R9
      - At 5,200 um² of cells the core at 52% and 1.6:1 is 204 x 128 um, while a column of 84 + 42 um SRAM with halos needs 130 to 134 um.
      - serious
      - Macros flush with the core's edges with 2 um between them, and a fallback of stacked estimate memories for a lower core.
-     - floorplan check on the placed design in CI and a placement run at the freeze outline (planned)
+     - planned: floorplan check on the placed design in CI and a placement run at the freeze outline
    * - R10
      - A port budget charged with the whole insertion delay leaves 395 ps on the steering bus.
      - minor
      - Budgets count from the mean clock arrival; sum and steering port registers sit on ungated branches within 30 ps of it.
-     - sign-off clocks and slack checks, and the skew script (planned)
+     - planned: sign-off clock and slack checks, and the port-register skew script
    * - R11
      - Scan-flop overhead and the SRAM read time at SS were optimistic.
      - minor
      - About 750 ps of logic a stage, read data registered at once, SRAM-based figures marked as estimates.
-     - placed timing at the slow corner (planned)
+     - planned: placed timing at the slow corner
    * - R12
      - Hold padding on 720 SRAM inputs was missing from the cell count.
      - minor
      - About 1,000 hold buffers are counted in the plan.
-     - cell counts at synthesis and after repair (planned)
+     - planned: cell counts at synthesis and after hold repair
    * - R13
      - The interpolator prefill exceeds 16 cycles at TAPS 5 and 6.
      - minor
      - Back-to-back estimate reads during prefill and a start delay of up to 24 cycles.
-     - the latency figure at the chosen TAPS (planned)
+     - ``workload`` latency figure, 1,076 cycles at ``TAPS`` = 4 (``TAPS`` 5 and 6 not run)
    * - R14
      - A first 128 cycles after a last leaves only 127 idle cycles.
      - minor
      - Fewer than 128 idle cycles is a framing error.
-     - ``framing`` at 127 and 128 idle cycles (planned)
+     - ``framing`` (127 idle cycles dropped, exactly 128 accepted); model tests of both gaps
    * - R15
      - A persistent double error was counted on every read and sent to steering.
      - minor
      - A bad flag per word, counted once, cleared by a software rewrite; the held axis repeats its last good slope.
-     - ``ecc`` with a double error over several symbols (planned)
+     - ``ecc`` (double errors on every state word, the held azimuth axis repeating its slope over two symbols, rewrites); ``ahb`` (a double error counted once across a scrub period)
    * - R16
      - A mean |Σ|² above 2^29 saturates P and gives a full-scale error, and the integrator winds up.
      - minor
      - A saturated accumulator is treated as low power, and v does not move while θ is saturated in the same direction.
-     - ``extremes`` at full-scale input and large gains (planned)
+     - ``extremes`` (full-scale symbols saturating P, slopes and an integrator driven into saturation, the integrator held against a saturated slope)
    * - R17
      - A symbol straddling the end of the clear sweep caused a spurious drop.
      - minor
      - All quadrants are armed together at the first first bin after the sweep, and a straddling symbol is ignored, not counted.
-     - ``reset_compute`` with traffic running through the reset (planned)
+     - ``reset_compute`` (a one-cycle reset with a symbol straddling the end of the clear sweep, not counted as a drop)
 
 Second review
 -------------
@@ -117,19 +117,19 @@ Second review
      - The compute-in-reset flag is asserted asynchronously and fed the running AHB slave directly. rst_n falling just before an hclk edge can leave part of the slave's state in the ERROR response and part in the wait state, so the master sees OKAY with bad data, a one-cycle ERROR or a hang.
      - serious
      - The asynchronously set flops only catch and stretch the event. The slave uses the flag after two further hclk flops.
-     - the crossings check of sign-off (synchronizer structure) and ``reset_compute`` (planned)
+     - ``reset_compute`` (ten reset offsets within accesses, OKAY only within 10 ns of ``rst_n`` falling); planned: the crossings check of sign-off
    * - S2
      - hresetn released through a synchronizer leaves the slave in reset for two cycles after the port rises. A transfer in that window gets OKAY and is lost.
      - serious
      - hresetn is taken as synchronous to hclk and resets every fabric register directly, so the whole fabric domain leaves reset on one edge.
-     - ``reset_fabric`` with an access in the first cycle after the release (planned)
+     - ``reset_fabric`` (an access in the first cycle with ``hresetn`` high after each of ten pulses)
    * - S3
      - The plan allowed PILOT_PHASE to be read as a load of the running phase, which software can't time within one symbol after a compute reset.
      - serious
      - The phase in use is (input phase + PILOT_PHASE) mod 4. A write changes only the offset.
-     - ``phase_seed`` against the model (planned)
+     - ``phase_seed`` (a transmitter two symbols ahead of the input phase, PILOT_PHASE written as an offset)
    * - S4
      - A drop while the previous good symbol is still played restarted the warm-up at once, which changed d within that symbol and lost its loop update.
      - serious
      - The warm-up state is latched when a symbol is declared ready and travels with it.
-     - ``framing`` with a drop during playback (planned)
+     - ``framing`` (a drop during the playback of a symbol that runs the loop keeps its update)

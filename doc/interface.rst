@@ -137,10 +137,10 @@ Each stream carries one symbol as 1,024 bins on consecutive cycles, subcarrier k
 The following are framing errors. Each drops the whole symbol in all four quadrants, which is counted once in ``DROP_COUNT`` and sets ``STATUS.drop``:
 
 * ``first`` while the quadrant is inside a symbol,
-* ``last`` on any bin but 1,023, or bin 1,023 without ``last``,
+* ``last`` on any bin but 1,023 (``first`` and ``last`` on one bin included), or bin 1,023 without ``last``,
 * a cycle without ``valid`` inside a symbol,
 * ``first`` after fewer than 128 idle cycles since the quadrant's previous ``last`` or stray bin,
-* first bins more than 16 cycles apart: a quadrant whose ``first`` is not seen within 16 cycles after the earliest one.
+* first bins more than 16 cycles apart, that is, a quadrant whose ``first`` is not seen within 16 cycles after the earliest one. First bins exactly 16 cycles apart are accepted.
 
 A bin with ``valid`` outside a symbol and without ``first`` (a stray bin) is ignored. It is not counted, but it restarts the idle count of its quadrant. A quadrant stops writing its memories at its own first framing error and resumes at its next ``first``. A dropped symbol is not played and does not update the loop, and it restarts the warm-up (section Warm-up).
 
@@ -161,7 +161,7 @@ The latency, from the cycle in which the last of the four last bins is at the po
 AHB-Lite slave
 --------------
 
-The slave accepts 32-bit word accesses at word-aligned addresses. Every access crosses into the compute domain, so a transfer takes several wait states (typically 6 to 8 ``hclk`` cycles with ``hreadyout`` low) before its OKAY response. The slave answers with a two-cycle ERROR response, and performs nothing, when:
+The slave accepts 32-bit word accesses at word-aligned addresses. Every access crosses into the compute domain through the register bridge, so a transfer takes several wait states (``hclk`` cycles with ``hreadyout`` low) before its OKAY response. The slave answers with a two-cycle ERROR response, and performs nothing, when:
 
 * the address is not in the register map, or ``haddr[1:0]`` is not zero,
 * ``hsize`` is not 3'b010,
@@ -169,12 +169,34 @@ The slave accepts 32-bit word accesses at word-aligned addresses. Every access c
 
 Writes to read-only registers are ignored with an OKAY response. Reads of write-only fields return zero. ``htrans`` IDLE and BUSY get a zero-wait OKAY response. Only one access is in flight at a time. The master's ``hready`` qualifies the address phase as usual.
 
+The wait states of an OKAY access are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Wait states
+   * - Address phase after an idle bus
+     - 5 or 6
+   * - Address phase in the cycle that completes the previous access
+     - 6 or 7
+   * - ``SLOPE_AZ``, ``SLOPE_EL``, ``INTEG_AZ`` or ``INTEG_EL`` while the loop or the scrub uses the read port
+     - one more
+   * - First access after a fabric reset, address phase in the first cycle with ``hresetn`` high
+     - 13 or 14
+   * - First OKAY access after a compute reset, polled back to back from the release
+     - 9 to 11
+
+The spread within a row comes from the phase between the two clocks. A back-to-back access waits longer because the request and acknowledge levels must both return to zero first.
+
+After either reset the bridge sends a probe on its own, a read of ``ID`` whose answer is dropped, and an access that arrives meanwhile waits for it. The compute half answers the first request after its own reset without performing it. We need this because a write raised just before the slave sees a compute reset could otherwise be performed after that reset. The probe is normally the request that gets this empty answer. After a fabric reset the probe also takes any acknowledge still owed to the access that the reset dropped.
+
 ``irq`` is high while any ``STATUS`` sticky bit is set whose bit in ``IRQ_ENABLE`` is set. It is synchronized into ``hclk`` and follows a change of either register within about five ``hclk`` cycles.
 
 Register map
 ------------
 
-All registers are in the compute domain and are 32 bits wide. Unused bits read as zero. Reset values hold after a compute reset.
+All registers are in the compute domain and are 32 bits wide. Unused bits read as zero. Reset values hold after a compute reset. ``STATUS.warm_up`` is live and high after a reset, which gives ``STATUS`` its reset value.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +219,7 @@ All registers are in the compute domain and are 32 bits wide. Unused bits read a
    * - 0x008
      - ``STATUS``
      - RW1C / RO
-     - 0x0000_0000
+     - 0x0000_0100
      - Sticky, write 1 to clear: 0 ``drop``, 1 ``low_power``, 2 ``ecc_corrected``, 3 ``ecc_uncorrectable``. Live, read-only: 7:4 ``bad`` (one per state word, order as ``ECC_INJECT.word``), 8 ``warm_up``
    * - 0x00C
      - ``IRQ_ENABLE``
@@ -233,12 +255,12 @@ All registers are in the compute domain and are 32 bits wide. Unused bits read a
      - ``SLOPE_AZ``
      - RW
      - 0x0000_0000
-     - 19:0 θ_az; reads sign-extended to 32 bits
+     - 19:0 θ_az. Bits 31:20 of a write are ignored, and a read is sign-extended from bit 19.
    * - 0x028
      - ``SLOPE_EL``
      - RW
      - 0x0000_0000
-     - 19:0 θ_el; reads sign-extended
+     - 19:0 θ_el, as ``SLOPE_AZ``
    * - 0x02C
      - ``INTEG_AZ``
      - RW
@@ -290,26 +312,52 @@ All registers are in the compute domain and are 32 bits wide. Unused bits read a
      - 0
      - 5:0 ``bit_a``, 13:8 ``bit_b``, 17:16 ``word`` (0 v_az, 1 v_el, 2 θ_az, 3 θ_el), 20 ``flip_a``, 21 ``flip_b``
 
-A write to ``ECC_INJECT`` inverts codeword bit ``bit_a`` if ``flip_a`` is set, and bit ``bit_b`` if ``flip_b`` is set, of the chosen word. A bit index beyond the codeword (39 bits for v, 26 for θ) flips nothing. The injection itself counts nothing. The next read of the word finds the error.
+A write to ``ECC_INJECT`` inverts codeword bit ``bit_a`` if ``flip_a`` is set, and bit ``bit_b`` if ``flip_b`` is set, of the chosen word. If both name the same bit, that bit is inverted once. A bit index beyond the codeword (39 bits for v, 26 for θ) flips nothing. The injection itself counts nothing. The next read of the word finds the error.
 
 ``SYMBOL_COUNT`` counts each symbol that starts playback. ``LOW_POWER_COUNT`` counts each played symbol whose sum power was below the threshold or whose accumulators saturated (plan, section Angle errors). ``ECC_CORRECTED`` counts each single error found by any read, ``ECC_UNCORRECTABLE`` each word that goes from good to bad.
+
+A write to ``CONTROL`` always loads ``enable`` and ``loop_run`` from bits 0 and 1, also when bit 2 clears the counters. A hardware event that sets a ``STATUS`` sticky bit wins over a write-one-to-clear of that bit in the same cycle, so the bit stays set. A ``counter_clear`` wins over an event in the same cycle, so the counter reads zero and the event is lost.
 
 Pilot phase and seed
 --------------------
 
-The compute domain keeps an input phase, a two-bit symbol count. It is latched at the earliest first bin of every symbol seen on the inputs, whether that symbol is later played, dropped or ignored, and it advances by one for the next symbol. The first symbol after the compute domain is armed has input phase 0. The phase in use for a symbol is (input phase + ``PILOT_PHASE``) mod 4, and it is latched with ``PRBS_SEED`` at the earliest first bin, so all four quadrants use one phase and one seed for the whole symbol.
+The compute domain keeps an input phase, a two-bit symbol count. A symbol opens at its earliest first bin when no symbol is open, the clear sweep has ended and ``CONTROL.enable`` is high. The input phase is latched when a symbol opens and advances by one for the next one, whether that symbol is later played or dropped. The first symbol to open after a compute reset has input phase 0.
+
+While ``CONTROL.enable`` is low a first bin opens no symbol, so its bins are ignored and the input phase holds. A symbol that opened before ``enable`` fell is received and played as usual.
+
+The phase in use for a symbol is (input phase + ``PILOT_PHASE``) mod 4, and it is latched with ``PRBS_SEED`` at the earliest first bin, so all four quadrants use one phase and one seed for the whole symbol.
 
 A write to ``PILOT_PHASE`` changes only the offset and never loads the running input phase, so software can correct the alignment at any time. A write to ``PILOT_PHASE`` or ``PRBS_SEED`` that lands inside a symbol takes effect at the next earliest first bin. A write to ``PILOT_PHASE`` restarts the warm-up from that next symbol on. Software can't tell from the ports which symbol a write reaches when it lands within a few cycles of an earliest first bin, so it should write inside a symbol.
 
 Warm-up
 -------
 
-After a compute reset, and after any dropped or ignored symbol, a ``PILOT_PHASE`` write, or a rising ``CONTROL.enable``, the next eight accepted symbols are played in warm-up: the extrapolation age d is forced to 0 and the loop holds, so v and θ do not change, while e is still computed and shown. The warm-up state is latched for each symbol when it is declared ready and travels with it, so a drop or write that occurs while a symbol is being played affects only later symbols. ``STATUS.warm_up`` is high while the next ready symbol would be played in warm-up.
+After a compute reset, and after any dropped symbol, a first bin seen while ``CONTROL.enable`` is low, a ``PILOT_PHASE`` write (also one that writes the value already held) or a rising ``CONTROL.enable``, the next eight accepted symbols are played in warm-up: the extrapolation age d is forced to 0 and the loop holds, so v and θ do not change, while e is still computed and shown. The warm-up state is latched for each symbol when it is declared ready and travels with it, so a drop or write that occurs while a symbol is being played affects only later symbols. ``STATUS.warm_up`` is high while the next ready symbol would be played in warm-up.
 
 Loop state words
 ----------------
 
-The four state words v_az, v_el, θ_az and θ_el are stored as SEC-DED codewords. Every read decodes and corrects: the loop update, the scrub, an AHB read and the steering output. A single error is corrected, written back in the same cycle and counted once. A double error marks the word bad, is counted once, and sets ``STATUS.ecc_uncorrectable``. The loop then holds that axis and the steering bus repeats its last good slope. A software write to a bad word stores the new value and clears the mark. A scrub reads all four words once every 1,152 cycles, whether or not symbols arrive.
+The four state words v_az, v_el, θ_az and θ_el are stored as SEC-DED codewords. Every read decodes and corrects: the loop update, the scrub, an AHB read and the steering output. A single error is corrected, written back in the same cycle and counted once. A double error marks the word bad, is counted once, and sets ``STATUS.ecc_uncorrectable``. The loop then holds that axis and the steering bus repeats its last good slope. A software write to a bad word stores the new value and clears the mark. An AHB read of a word with a double error, marked bad or not, answers OKAY with the data bits of the stored codeword as they are, uncorrected.
+
+The loop update of a played symbol takes ten cycles. It reads θ_az, θ_el, v_az and v_el in its cycles 1 to 4, writes back the words of each axis that does not hold in cycle 8, and reads θ_az and θ_el for the steering bus in cycles 9 and 10. Cycle 1 ends 22 cycles after the edge that samples ``sum_last``, and ``steer_valid`` is sampled 32 cycles after that edge. The update reads all four words even for an axis that holds, so every update finds an error in any word. It takes its settings at these points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Taken in
+   * - ``POWER_MIN``
+     - the accumulator dump, 3 cycles after the edge that samples ``sum_last``
+   * - ``LOOP_KI``
+     - cycle 1 for azimuth, cycle 2 for elevation
+   * - ``LOOP_KP``
+     - cycle 3 for azimuth, cycle 4 for elevation
+   * - ``CONTROL.loop_run`` and the bad flags
+     - cycle 8
+
+A write that lands inside the update can therefore reach one axis and not the other. The warm-up state is taken earlier, when the symbol is declared ready (section Warm-up).
+
+The scrub reads v_az, v_el, θ_az and θ_el, in this order, in the next free cycles of the read port. It runs first 1,152 cycles after the compute reset is released and then every 1,152 cycles, whether or not symbols arrive.
 
 Where requests meet on one word, the outcome is:
 
@@ -318,36 +366,39 @@ Where requests meet on one word, the outcome is:
 
    * - Requests
      - Outcome
-   * - Software write to a word, and the loop's write-back of that word in the same cycle or after the loop read it
+   * - Software write to a word in any cycle from the loop's read of that word to its write-back, both included
      - The software value stays. The loop's write-back of that word is cancelled, and the loop's other words are written as usual.
-   * - ``ECC_INJECT`` on a word between the loop's read and its write-back
+   * - ``ECC_INJECT`` on a word in the same window
      - The write-back of that word is cancelled, so the injected error stays and is found by the next read.
+   * - Software write to a word and a read of it that finds an error, in the same cycle
+     - The software value is stored. A single error is still counted. A double error is neither counted nor marked.
    * - Scrub and any other read of a word in the same cycle
      - The word has one read port. The loop goes first, then software, then the scrub, which waits a cycle. An error found is counted once.
    * - Software write and ``ECC_INJECT``
-     - Never simultaneous: the slave carries one access at a time.
+     - Never simultaneous, because the slave carries one access at a time.
    * - Software read of a word during a loop update
-     - Returns the stored word before or after the update; which one is not fixed.
+     - Returns the stored word before or after the update. Which one is not fixed.
 
 Resets
 ------
 
 The two resets are independent. Every register of a domain takes its reset value while its reset is low.
 
-``rst_n`` asserted alone, for any length down to one ``clk`` cycle:
+``rst_n`` asserted alone, for any length down to one ``clk`` cycle, has these effects:
 
-* every compute register, counter and loop state word returns to its reset value, the estimate memories are cleared by a 256-cycle sweep after the release, and the symbol memories hold stale data that is never played;
-* ``sum_valid`` and ``steer_valid`` stay low until a symbol has been received and played after the release;
-* the FFT inputs are ignored until the sweep has ended and a ``first`` arrives on any quadrant; all four quadrants are armed together at that ``first``, and a symbol that began before it is ignored and not counted;
-* the AHB slave answers ERROR to every access while the compute-in-reset flag is set, an access that was in flight when ``rst_n`` fell included, and the flag stays set for a few ``hclk`` cycles after the release; a write in flight either takes effect before the reset or is lost with it;
-* the fabric side keeps its state; ``irq`` falls once the cleared ``STATUS`` has crossed.
+* Every compute register, counter and loop state word returns to its reset value, and ``steer_az`` and ``steer_el`` go to zero. The estimate memories are cleared by a 256-cycle sweep after the release. The symbol memories hold stale data that is never played.
+* A symbol in playback is cut short. ``sum_valid`` is low from the first ``clk`` edge after ``rst_n`` falls, the symbol ends without ``sum_last``, and it gets no ``steer_valid``.
+* ``sum_valid`` and ``steer_valid`` stay low until a symbol has been received and played after the release.
+* The FFT inputs are ignored until the sweep has ended and a ``first`` arrives on any quadrant. All four quadrants are armed together at that ``first``, and a symbol that began before it is ignored and not counted.
+* The AHB slave answers ERROR to every access while the compute-in-reset flag is set. The flag is set 1 to 2 ``hclk`` cycles after ``rst_n`` falls and clears 3 to 4 ``hclk`` cycles after it rises. An access whose acknowledge reaches the slave before the flag is set still completes with OKAY, up to 2 ``hclk`` cycles after ``rst_n`` falls, and its write took effect before the reset. Any other access in flight answers ERROR, and its write either took effect before the reset or is lost with it.
+* The fabric side keeps its state. ``irq`` falls once the cleared ``STATUS`` has crossed.
 
-``hresetn`` asserted alone:
+``hresetn`` asserted alone has these effects:
 
-* the slave and the fabric half of the register bridge return to reset: ``hreadyout`` high, ``hresp`` OKAY, ``irq`` low, and no request in flight;
-* the compute domain runs on with its settings, counters, loop state and traffic;
-* a write that was in flight either takes effect or is dropped, and a read in flight is dropped; after the release the slave issues no new request until the compute half has answered the old one;
-* the first access after the release is taken in the first cycle and answered normally, since every fabric register leaves reset on the same ``hclk`` edge.
+* The slave and the fabric half of the register bridge return to reset, with ``hreadyout`` high, ``hresp`` OKAY, ``irq`` low and no request in flight.
+* The compute domain runs on with its settings, counters, loop state and traffic.
+* A write that was in flight either takes effect or is dropped, and a read in flight is dropped. After the release the bridge sends its probe (section AHB-Lite slave) once the compute half has finished the old request.
+* The first access after the release is taken in the first cycle and answered normally after the probe, since every fabric register leaves reset on the same ``hclk`` edge.
 
 ``hresetn`` must be released synchronously to ``hclk``, as AHB systems do. ``rst_n`` may be released at any time, because it passes a two-flop synchronizer. The two resets may also overlap or be asserted together.
 

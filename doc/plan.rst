@@ -92,6 +92,39 @@ rounded half up to 16-bit signed numbers. The weight is
 
 for I and Q separately. For o = 0 the weight is exactly Ĥ_{p0}. The coefficient tables for ``TAPS`` = 2 to 6 are written into ``rtl/mpt_coeff_pkg.sv`` by ``model/gen_coeff_pkg.py``. ``TAPS`` is a parameter of ``calpe_mpt`` and changes neither throughput nor the formulas.
 
+At ``TAPS`` = 4, m = 1 and the taps are at positions p0 − 1 to p0 + 2. The coefficients are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - o
+     - c[o][0]
+     - c[o][1]
+     - c[o][2]
+     - c[o][3]
+   * - 0
+     - 0
+     - 16384
+     - 0
+     - 0
+   * - 1
+     - −896
+     - 13440
+     - 4480
+     - −640
+   * - 2
+     - −1024
+     - 9216
+     - 9216
+     - −1024
+   * - 3
+     - −640
+     - 4480
+     - 13440
+     - −896
+
+Clamping acts only at the band edges. For subcarriers 0 to 3 the first tap reads position 0 in place of −1. For subcarriers 1,016 to 1,019 the last tap reads position 255 in place of 256, and for subcarriers 1,020 to 1,023 the last two taps read position 255.
+
 Beams
 ~~~~~
 
@@ -142,38 +175,40 @@ Sign convention: a positive e_az means that the right half of the array (q1, q3)
 SEC-DED code
 ~~~~~~~~~~~~
 
-v is stored as an extended Hamming (39,32) codeword and θ as a (26,20) codeword. Codeword bit 0 is the overall parity, which makes the XOR of all bits zero. Bits 1 to 38 (or 1 to 25) are the Hamming positions: the check bits stand at the powers of two, and the data bits fill the other positions in increasing order, data bit 0 lowest. Check bit 2^i is the XOR of the data bits whose position has bit i set. On a read, a non-zero syndrome with odd overall parity is a single error at the syndrome's position (position 0 when the syndrome is zero), and a non-zero syndrome with even parity is a double error.
+v is stored as an extended Hamming (39,32) codeword and θ as a (26,20) codeword. Codeword bit 0 is the overall parity, which makes the XOR of all bits zero. Bits 1 to 38 (or 1 to 25) are the Hamming positions: the check bits stand at the powers of two, and the data bits fill the other positions in increasing order, data bit 0 lowest. Check bit 2^i is the XOR of the data bits whose position has bit i set. On a read, odd overall parity with a syndrome inside the codeword is a single error at the syndrome's position (position 0 when the syndrome is zero), and a non-zero syndrome with even parity is a double error. Odd parity with a syndrome beyond the codeword (39 to 63 for v, 26 to 31 for θ) is also taken as a double error, since only three or more errors give it.
 
 Timing of the stream
 ~~~~~~~~~~~~~~~~~~~~
 
-Playback of a symbol starts a fixed number of cycles after it is declared ready, which covers the interpolator's prefill and grows with ``TAPS``, up to 24 cycles. It then runs for 1,024 consecutive cycles. Ready symbols are at least 1,136 cycles apart, so a new ready never meets a running playback. The latency budget from the last of the four last bins at the ports to ``steer_valid``:
+A symbol is ready one cycle after the last of its four last bins is sampled. Playback starts ``TAPS`` + 10 cycles after ready, which covers the interpolator's prefill of ``TAPS`` back-to-back estimate reads, and then runs for 1,024 consecutive cycles. Ready symbols are at least 1,136 cycles apart, so a new ready never meets a running playback.
+
+The latency runs from the clock edge that samples the last of the four last bins to the edge at which a receiver samples ``steer_valid``:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - port registers, framing, ready
-     - 5
-   * - start delay with prefill
-     - at most 24
-   * - playback of 1,024 subcarriers
-     - 1,024
-   * - beamformer pipeline
-     - 8
+   * - port registers and framing, to ready
+     - 1
+   * - ready to the first played subcarrier
+     - ``TAPS`` + 10
+   * - playback, first to last subcarrier
+     - 1,023
+   * - beamformer
+     - 4
    * - correlator and dump
-     - 3
+     - 4
    * - divider
-     - 24
-   * - loop filter
-     - 16
-   * - steering output register
-     - 2
+     - 18
+   * - loop filter and steering port register
+     - 11
+   * - steering port to the receiving edge
+     - 1
    * - total
-     - about 1,106, against 1,202
+     - ``TAPS`` + 1,072
 
-We keep at least 80 cycles of that margin.
+At ``TAPS`` = 4 this is 1,076 cycles against the specification's bound of 1,202, which leaves 126 cycles. The testbench measures 1,076 cycles for every symbol of every run, the workload run included. At ``TAPS`` = 6 the same count gives 1,078 cycles.
 
 Clocks and resets
 -----------------

@@ -5,6 +5,8 @@ The self-checking testbench ``calpe_mpt_tb`` plays cases that the reference mode
 
 Each case holds the per-cycle FFT stimulus, a list of timed operations (AHB reads and writes with expected data, resets of either domain), the expected sum-beam words of every played symbol, and for each played symbol the cycle of its last input bin and the expected steering slopes. The bench measures the latency of every played symbol and prints the largest as ``FIGURE steer_latency_cycles``, and the workload run prints ``FIGURE throughput_pct``.
 
+In every run the bench also checks the framing of the sum beam, a one-cycle ``steer_valid`` with both buses held in between, a latency of at most 1,202 cycles, the two-cycle ERROR response, quiet outputs while either reset is low, and that no control output is unknown. The directed checks of ``reset_compute``, ``reset_fabric`` and ``ahb`` run after the case, with the inputs idle.
+
 Runs
 ----
 
@@ -15,35 +17,37 @@ Runs
      - What it checks
      - Review items
    * - ``workload``
-     - 16 back-to-back symbols on all four streams at the full rate with a small skew and a pointing error; gains set after warm-up; throughput and latency figures; activity for power
-     - R13
+     - 16 back-to-back symbols at the full rate on all four streams, with a fixed skew of 0 to 3 cycles and a pointing error. The gains are written at the start, so the loop runs on the last eight symbols after the warm-up. Throughput and latency figures, and the activity for power.
+     - R1, R13
    * - ``skew``
-     - first-bin skews of 0, 1, 2, 3 and 16 cycles in several quadrant orders, bit-exact
+     - Twelve symbols with first-bin skews of 0, 1, 2, 3 and 16 cycles in several quadrant orders, at the shortest pitch that keeps 128 idle cycles on every stream, bit-exact.
      - R2
    * - ``phase_seed``
-     - PILOT_PHASE and PRBS_SEED written inside symbols with skew; PILOT_PHASE as an offset to the running input phase; warm-up restart
+     - A transmitter two symbols ahead of the input phase, ``PILOT_PHASE`` written as an offset inside a symbol, a new seed on the air and in ``PRBS_SEED`` from the same symbol, skews of up to 16 cycles, and a second ``PILOT_PHASE`` write that restarts the warm-up.
      - R3, S3
    * - ``framing``
-     - each framing error (first inside a symbol, last on a wrong bin, missing last, gap inside a symbol, 127 and 128 idle cycles, skew of 17, stray bin) with good symbols between; a drop while the previous symbol is still played keeps that symbol's extrapolation and loop update; DROP_COUNT
+     - Seven drops (a first inside a symbol at bin 600, an early last, a missing last, a gap in ``valid``, 127 idle cycles, a skew of 17, a stray bin 127 idle cycles before a first), a first after exactly 128 idle cycles, an ignored stray bin, and a drop during the playback of a symbol that runs the loop. ``DROP_COUNT`` and ``STATUS.drop`` with its write-one-to-clear.
      - R7, R14, S4
    * - ``pointing``
-     - a fixed phase between array halves on each axis in both signs; ERROR_AZ and ERROR_EL signs and the slope movement
+     - A phase of 0.3 rad between the array halves on both axes, reversed after ten symbols. ``ERROR_AZ``, ``ERROR_EL``, the slopes and the integrators are read.
      - R1
    * - ``extremes``
-     - full-scale input saturating the accumulators, zero input, large gains driving θ into saturation; LOW_POWER_COUNT
+     - Zero input (P = 0), five full-scale symbols that saturate P in warm-up and with the loop running, slopes and an integrator driven into saturation with full-scale gains, the integrator held against a saturated slope, and ``POWER_MIN`` above the symbol power. ``LOW_POWER_COUNT``.
      - R16
    * - ``reset_compute``
-     - rst_n pulses of one cycle and of many cycles in mid-traffic and during AHB reads and writes in flight; gates closed at the reset; a symbol straddling the end of the clear sweep; ERROR during the reset; an access in the first cycle after the compute-in-reset flag clears
-     - R5, R8, R17, S1
+     - In the case, a one-cycle ``rst_n`` pulse with a symbol straddling the end of the clear sweep, a 600-cycle pulse during a symbol, and a pulse with the inputs idle, each followed by reads of the reset values. Directed, ten pulses of 1 to 120 cycles at 0 to 30 cycles after the address phase of a write or a read, ERROR while ``rst_n`` is low, polling of ``ID`` until the flag clears (within 60 ns), an exact access after it, the reset values, and ``irq`` low afterwards.
+     - R5, R17, S1
    * - ``reset_fabric``
-     - hresetn pulses in mid-traffic and at several offsets within accesses; an access in the very first hclk cycle after hresetn rises; compute traffic and settings unaffected
+     - In the case, ``hresetn`` pulses of 1, 3 and 10 ``hclk`` cycles in mid-traffic, with settings and counters read after each. Directed, ten pulses of 1 to 4 cycles at 0 to 12 cycles after the address phase of a write or a read of ``LOOP_KP``, an access in the first cycle with ``hresetn`` high, ``LOOP_KP`` holding its old or its written value, every other register unchanged, and ``irq`` returning after the release.
      - R6, S2
    * - ``ecc``
-     - single and double errors injected into each state word; bad flags, irq, counts once, the held axis repeating its last good slope, the rewrite clearing bad; writes and injections spread over the loop's update window
+     - Single errors on every state word (bit 0, ``bit_b`` alone, an index beyond the codeword), double errors on every word, the held azimuth axis repeating its last good slope while elevation runs, and rewrites that clear the bad flags. The bench adds integrator writes and injections at offsets spread over the 120 cycles after ``sum_last``, on three symbols of the case and on 35 symbols of its own.
      - R4, R15
    * - ``ahb``
-     - reset values, every RW register, RO writes ignored, ERROR for unmapped, unaligned and narrow accesses, IDLE and BUSY, counter clear, write-one-to-clear, irq
-     -
+     - Reset values of every register, write and read-back of every register, writes to read-only registers, write-one-to-clear and ``counter_clear``. Directed, ERROR for unmapped and unaligned addresses and for byte, halfword, 64-bit and 128-bit ``hsize``, zero-wait OKAY for IDLE, BUSY and ``hsel`` low, ``irq`` through ``IRQ_ENABLE``, a single error counted once, and a double error counted once across a scrub period and cleared by a rewrite.
+     - R15
+
+The model's own tests (``model/test_model.py``, run with pytest) cover the rounding, the SEC-DED code, the interpolator coefficients, the divider and the 127 and 128 idle-cycle rule. ``model/loop_demo.py`` closes the loop through a simple array response and shows both axes converging (R1).
 
 Checks outside the bench
 ------------------------
