@@ -374,7 +374,7 @@ class Block:
         self.warm_left = WARM_UP_SYMBOLS
         self.phase_written = False
         self.in_flight = []
-        self.scrub_next = release + SCRUB_PERIOD // 2
+        self.scrub_next = release + SCRUB_PERIOD
 
     # EVENT QUEUE
     def _schedule(self, cycle, priority, action):
@@ -452,10 +452,13 @@ class Block:
         elif address == ECC_INJECT:
             word = data >> 16 & 3
             length = code_length(WORD_BITS[word])
+            # Both chosen bits go into one mask, so naming a bit twice flips it once.
+            mask = 0
             for shift, flip in ((0, 20), (8, 21)):
                 bit = data >> shift & 63
                 if data >> flip & 1 and bit < length:
-                    self.words[word][0] ^= 1 << bit
+                    mask |= 1 << bit
+            self.words[word][0] ^= mask
         elif address not in MAPPED:
             raise ModelError(f"write to unmapped address {address:#x}")
 
