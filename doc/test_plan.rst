@@ -47,6 +47,8 @@ Runs
      - Reset values of every register, write and read-back of every register, writes to read-only registers, write-one-to-clear and ``counter_clear``. Directed, ERROR for unmapped and unaligned addresses and for byte, halfword, 64-bit and 128-bit ``hsize``, zero-wait OKAY for IDLE, BUSY and ``hsel`` low, ``irq`` through ``IRQ_ENABLE``, a single error counted once, and a double error counted once across a scrub period and cleared by a rewrite.
      - R15
 
+``extremes`` ends with full-scale symbols whose right half lags a quarter turn, which saturate the azimuth term at its negative limit, and with a phase of 2 rad between the halves, which drives both errors beyond ±1 and both integrators into saturation. The directed part of ``reset_compute`` ends with one pulse in ``test_mode``, which bypasses the reset synchronizer and must still refuse accesses and restore every reset value.
+
 The model's own tests (``model/test_model.py``, run with pytest) cover the rounding, the SEC-DED code, the interpolator coefficients, the divider and the 127 and 128 idle-cycle rule. ``model/loop_demo.py`` closes the loop through a simple array response and shows both axes converging (R1).
 
 Checks outside the bench

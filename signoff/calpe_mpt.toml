@@ -19,3 +19,8 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram_256x128"
+
+[[coverage.exclude]]
+module = "mpt_playback"
+text = ["if (position < 10'sd0) begin"]
+reason = "at TAPS = 2 a symbol's first estimate position is -MIDDLE = 0 and only counts up, so no input makes it negative; the lower clamp serves TAPS of 3 to 6"
