@@ -19,9 +19,16 @@ module mpt_sym_buf (
 
   assign word_complete = bin_valid & (bin_index[1:0] == 2'd3);
 
+  // Each position is written by its own case item. Yosys turns a variable
+  // part-select store into a select with a negative start, and Verilator reads
+  // that select in the Yosys output as wholly out of range.
   always_ff @(posedge clk) begin
     if (bin_valid && !word_complete) begin
-      packed_bins[24 * bin_index[1:0] +: 24] <= bin_data;
+      case (bin_index[1:0])
+        2'd0: packed_bins[23:0] <= bin_data;
+        2'd1: packed_bins[47:24] <= bin_data;
+        default: packed_bins[71:48] <= bin_data;
+      endcase
     end
   end
 

@@ -20,6 +20,41 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_256x128"
 
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["irq_compute", "u_bridge.request", "u_bridge.acknowledge"]
+reason = "the interrupt level and the bridge's four-phase request and acknowledge each enter a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_addr", "u_bridge.hold_write", "u_bridge.hold_wdata"]
+reason = "held in hclk from the request until the acknowledge returns; the compute side loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["done_rdata"]
+reason = "held in clk from the acknowledge until the next request; the fabric side loads them only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the compute reset asserts asynchronously and is released through the reset synchronizer, and into hclk through the compute-in-reset flag"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers during scan shift, so the raw reset reaches the flag's stages there by design"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones before placement and the chains are stitched after global placement"
+
 [[coverage.exclude]]
 module = "mpt_playback"
 text = ["if (position < 10'sd0) begin"]
