@@ -53,6 +53,20 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1250 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
+# SCAN PORTS
+# No flop takes its scan input while scan_en is low, and scan_out carries
+# only the last flop of a chain. Both get half a compute period.
+set compute_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set compute_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$compute -max 470 $compute_scan_inputs
+set_input_delay {*}$compute -min 0 $compute_scan_inputs
+set_output_delay {*}$compute -max 470 $compute_scan_outputs
+set_output_delay {*}$compute -min 0 $compute_scan_outputs
+set_input_delay {*}$fabric -max 470 [get_ports {scan_in[8]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$fabric -max 470 [get_ports {scan_out[8]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
+
 # ASYNCHRONOUS RESET
 # rst_n asserts asynchronously and is released through the two-flop reset
 # synchronizer, so its paths are bounded by one compute period and get no

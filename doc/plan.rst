@@ -92,7 +92,7 @@ rounded half up to 16-bit signed numbers. The weight is
 
 for I and Q separately. For o = 0 the weight is exactly Ĥ_{p0}. The coefficient tables for ``TAPS`` = 2 to 6 are written into ``rtl/mpt_coeff_pkg.sv`` by ``model/gen_coeff_pkg.py``. ``TAPS`` is a parameter of ``calpe_mpt`` and changes neither throughput nor the formulas.
 
-At ``TAPS`` = 4, m = 1 and the taps are at positions p0 − 1 to p0 + 2. The coefficients are:
+The design is built at ``TAPS`` = 2 (section Size). Then m = 0, the taps are at positions p0 and p0 + 1, and the weight is a linear interpolation between them:
 
 .. list-table::
    :header-rows: 1
@@ -100,30 +100,20 @@ At ``TAPS`` = 4, m = 1 and the taps are at positions p0 − 1 to p0 + 2. The coe
    * - o
      - c[o][0]
      - c[o][1]
-     - c[o][2]
-     - c[o][3]
    * - 0
-     - 0
      - 16384
      - 0
-     - 0
    * - 1
-     - −896
-     - 13440
-     - 4480
-     - −640
+     - 12288
+     - 4096
    * - 2
-     - −1024
-     - 9216
-     - 9216
-     - −1024
+     - 8192
+     - 8192
    * - 3
-     - −640
-     - 4480
-     - 13440
-     - −896
+     - 4096
+     - 12288
 
-Clamping acts only at the band edges. For subcarriers 0 to 3 the first tap reads position 0 in place of −1. For subcarriers 1,016 to 1,019 the last tap reads position 255 in place of 256, and for subcarriers 1,020 to 1,023 the last two taps read position 255.
+Clamping acts only at the upper band edge. For subcarriers 1,020 to 1,023 the second tap reads position 255 in place of 256.
 
 Beams
 ~~~~~
@@ -208,7 +198,7 @@ The latency runs from the clock edge that samples the last of the four last bins
    * - total
      - ``TAPS`` + 1,072
 
-At ``TAPS`` = 4 this is 1,076 cycles against the specification's bound of 1,202, which leaves 126 cycles. The testbench measures 1,076 cycles for every symbol of every run, the workload run included. At ``TAPS`` = 6 the same count gives 1,078 cycles.
+At ``TAPS`` = 2 this is 1,074 cycles against the specification's bound of 1,202, which leaves 128 cycles. The testbench measures 1,074 cycles for every symbol of every run, the workload run included.
 
 Clocks and resets
 -----------------
@@ -256,5 +246,32 @@ The SRAMs stand upright in R0 or MY, so that their M4 pins face a logic channel.
 A column holds 126 um of SRAM, so it needs a core at least 128 um high with both macros flush with the core's edges and 2 um between them. If the outline comes out lower, the two estimate memories of each channel stack in a column of their own beside the symbol memories. The FFT port registers and pilot extraction lie in a strip along the west edge in pin order. Channel 1 holds q0 (north) and q2 (south), channel 2 holds q1 and q3, so each quadrant's logic sits at the height of its pins. The beamformer and correlator sit just east of the band, where the four quadrant paths meet. The divider, loop filter and the sum and steering port registers lie along the east edge, and the AHB slave, bridge and registers in the north-east, under their pins.
 
 Signals route on M1 to M7. One third of the M7 tracks is kept free for the SoC's routes across the block, as evenly spread vertical routing blockages. The power grid has M1 and M2 rails, M5 and M6 straps, M5 straps over the SRAMs, and M8 and M9 straps with the supply pins on M9. Static IR drop is judged at the typical corner with 2.5 mW for each 256x128 and 1.5 mW for each 256x64 memory, against 2% per rail.
+
+Size
+~~~~
+
+The first syntheses of the whole design (flow/synth.tcl, LVT, no scan, at the slow corner) gave these counts, with the synthesis buffers and inverters included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - Cells
+     - Flip-flops
+     - Cell area (um²)
+   * - 4
+     - 80,564
+     - 8,405
+     - 9,985
+   * - 3
+     - 75,286
+     -
+     -
+   * - 2
+     - 66,152
+     - 7,018
+     - 8,219
+
+We build at ``TAPS`` = 2, the size nearest the planned 50,000 cells. The first estimate of 44,000 cells at ``TAPS`` = 4 was low mostly in the arithmetic. Mapped alone, the beamformer's complex products came to about 15,000 cells and the correlator's terms and accumulators to about 8,000, against 8,000 and 4,400 estimated, and synthesis adds about 13,000 buffers and inverters. At ``TAPS`` = 2 the whole design stays below the specification's ceiling of 100,000 cells after scan, the clock tree and repair (run records in runs/).
 
 The outline is fixed at RTL freeze from the scan-replaced netlist and the SRAMs at 52% starting utilization, 1.6 to 1 with the long side east-west. The block has one level, so its own timing is its flat timing.

@@ -209,23 +209,24 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 
 # M7 RESERVE
 # A third of the M7 tracks is kept for the SoC's routes across the block:
-# 50 tracks blocked in every 150, from the die's south edge to its north edge.
+# the middle third of every 150 tracks, and of the last, shorter group,
+# from the die's south edge to its north edge.
 set m7 [[ord::get_db_tech] findLayer M7]
-set m7_pitch 64                            ;# dbu
-set m7_offset 16
+set m7_tracks [[$block findTrackGrid $m7] getGridX]
+set half_pitch [expr {[$m7 getPitch] / 2}]
 set period 150
-set reserved 50
-set tracks [expr {([ord::microns_to_dbu $die_width] - $m7_offset) / $m7_pitch + 1}]
 set blocked 0
-for {set first 0} {$first < $tracks} {incr first $period} {
-  set low [expr {$first + ($period - $reserved) / 2}]
-  set high [expr {min($low + $reserved, $tracks) - 1}]
-  if {$high < $low} continue
-  set x_low [expr {$m7_offset + $low * $m7_pitch - $m7_pitch / 2}]
-  set x_high [expr {$m7_offset + $high * $m7_pitch + $m7_pitch / 2}]
+for {set first 0} {$first < [llength $m7_tracks]} {incr first $period} {
+  set count [expr {min($period, [llength $m7_tracks] - $first)}]
+  set reserved [expr {($count + 2) / 3}]
+  set low [expr {$first + ($count - $reserved) / 2}]
+  set high [expr {$low + $reserved - 1}]
+  set x_low [expr {[lindex $m7_tracks $low] - $half_pitch}]
+  set x_high [expr {[lindex $m7_tracks $high] + $half_pitch}]
   odb::dbObstruction_create $block $m7 $x_low 0 $x_high [ord::microns_to_dbu $die_height]
-  incr blocked [expr {$high - $low + 1}]
+  incr blocked $reserved
 }
+set tracks [llength $m7_tracks]
 
 # REPORT
 set report [open $report_dir/floorplan.txt w]

@@ -20,6 +20,48 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_256x128"
 
+# PORT BUDGETS BEYOND THE SPECIFICATION'S LIST
+# hresetn is an AHB-Lite input, released on an hclk edge, and takes the
+# AHB input budget. The scan ports in functional mode and the functional
+# ports in shift mode keep budgets too, so that every port is timed in
+# both modes: the functional budgets again, and half a compute period for
+# the scan ports, which nothing reads while scan_en is low.
+[[timing.port]]
+name = "hresetn"
+modes = ["func", "shift"]
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "fft*"
+modes = ["shift"]
+input_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = "sum_*"
+modes = ["shift"]
+output_ns = [0.0, 0.423]
+
+[[timing.port]]
+name = "steer_*"
+modes = ["shift"]
+output_ns = [0.0, 0.518]
+
+[[timing.port]]
+name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready"]
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = ["hrdata", "hreadyout", "hresp", "irq"]
+modes = ["shift"]
+output_ns = [0.0, 1.25]
+
 # CLOCK CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
