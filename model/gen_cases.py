@@ -15,6 +15,7 @@ DATA_AMPLITUDE = 560
 NOISE = 6.0
 FULL_HIGH = 2047
 FULL_LOW = -2048
+SPARSE_BINS = 8
 
 
 def clamp12(value):
@@ -55,9 +56,11 @@ class Transmitter:
         phase = self.phase()
         signs = m.pilot_signs(self.seed)
         rows = [[None] * m.BINS for _ in range(4)]
+        # A sparse symbol keeps a few data bins, away from the estimates that its zero pilots clear
+        sparse = {16 * n + 4 * ((phase + 2) & 3) + 1 for n in range(0, 64, 64 // SPARSE_BINS)}
         for k in range(m.BINS):
             pilot = m.is_pilot(k, phase)
-            if kind == "zero":
+            if kind == "zero" or (kind == "sparse" and k not in sparse):
                 for q in range(4):
                     rows[q][k] = (0, 0)
                 continue
@@ -342,6 +345,8 @@ def case_extremes(taps):
     kinds += ["quadrature_inverted"] * 4 + ["quadrature"] * 4
     wide = len(kinds)
     kinds += ["qpsk"] * 5
+    sparse = len(kinds)
+    kinds += ["sparse"]
     records = []
     for n, kind in enumerate(kinds):
         if n == 13:
@@ -350,6 +355,9 @@ def case_extremes(taps):
         if n == wide:
             case.tx.az = -2.0
             case.tx.el = 2.0
+        if n == sparse:
+            case.tx.az = 0.3
+            case.tx.el = -0.3
         records.append(case.send(START + n * PITCH, offsets, kind=kind))
 
     case.reads(quiet(records, 1), [m.LOW_POWER_COUNT, m.ERROR_AZ, m.STATUS])
@@ -396,6 +404,13 @@ def case_extremes(taps):
            "both axis terms exceed the sum power")
     expect(symbols[wide].error_az == -(1 << 15) and symbols[wide].error_el == (1 << 15) - 1, "both errors saturate")
     expect(symbols[wide + 1].integ == (-(1 << 31), (1 << 31) - 1), "the integrators saturate both ways")
+    # The sparse symbol's power is low enough that its azimuth term, off by 8 on each of its
+    # zero bins, would move ERROR_AZ by more than a step.
+    shift = 8 * (m.BINS - SPARSE_BINS)
+    last = symbols[sparse]
+    expect(not last.low_power and abs(last.error_az) < (1 << 14), "the sparse symbol gives a moderate error")
+    expect(all(abs(m.angle_error(last.az + sign * shift, last.power) - last.error_az) > 1 for sign in (1, -1)),
+           f"the sparse symbol's power {last.power} hides an error of {shift} in its azimuth term")
     return stim, ops, block
 
 
@@ -526,7 +541,19 @@ def case_ecc(taps):
 
     # The loop updates of symbols 13 to 16 meet no operation of the model, so
     # the bench's own checks in the update window go there.
-    stim, ops, block = case.run(records[-1]["last"] + 1300, taps)
+
+    # Scrub alone, inputs idle
+    # Neither the loop nor a read of a word comes between these injections and the
+    # counter read, so only the scrub can find the errors. The injection into theta_az
+    # names one bit twice, which flips it once.
+    cycle = records[-1]["last"] + 1300
+    case.write(cycle, m.STATUS, 0x4)
+    for data in (inject(0, bit_a=21), inject(1, bit_b=4), inject(2, bit_a=11, bit_b=11), inject(3, bit_a=19)):
+        cycle += 60
+        case.write(cycle, m.ECC_INJECT, data)
+    cycle = case.reads(cycle + m.ECC_FOUND, [m.ECC_CORRECTED, m.STATUS, m.INTEG_AZ, m.INTEG_EL, m.SLOPE_AZ,
+                                             m.SLOPE_EL, m.ECC_CORRECTED])
+    stim, ops, block = case.run(cycle + 100, taps)
 
     symbols = block.symbols
     expect(symbols[8].held[0] and not symbols[8].held[1], "az holds on a bad slope while el runs")
