@@ -4,7 +4,7 @@ SHELL := /bin/bash
 TOP := calpe_mpt
 CONFIG := signoff/$(TOP).toml
 
-.PHONY: test function flow-check libs synth floorplan place cts route final
+.PHONY: test model cases function flow-check libs synth floorplan place cts route final
 
 BUILD := build/$(TOP)
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -21,7 +21,14 @@ export RTL_INC :=
 # TEST (what CI runs)
 # The function checks, then the flow through placement held to its
 # constraints and floorplan targets.
-test: function
+test: model function flow-check
+
+# MODEL
+model:
+	python3 -m pytest -q model/test_model.py
+
+cases:
+	python3 model/gen_cases.py
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/test
