@@ -262,7 +262,11 @@ if {[catch {
           incr macro_misses
         }
       }
-      if {[[[lindex $column 0] getBBox] yMax] != $core_top || [[[lindex $column 1] getBBox] yMin] != $core_bottom} {
+      # Flush within one M4 pitch, since each memory is moved onto the M4 track grid.
+      set slack [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
+      set north_gap [expr {$core_top - [[[lindex $column 0] getBBox] yMax]}]
+      set south_gap [expr {[[[lindex $column 1] getBBox] yMin] - $core_bottom}]
+      if {$north_gap < 0 || $north_gap >= $slack || $south_gap < 0 || $south_gap >= $slack} {
         miss "the memories of column $number are not flush with the core's north and south edges"
         incr macro_misses
       }

@@ -205,7 +205,7 @@ Clocks and resets
 
 ``clk`` (941.176 ps) and ``hclk`` (2.5 ns) are asynchronous. There are no generated or divided clocks. ``rst_n`` is asserted asynchronously and released through a two-flop reset synchronizer in the ``clk`` domain. ``hresetn`` is synchronous to ``hclk`` and is used directly by every fabric register, so that the whole fabric domain leaves reset on one edge and no transfer can meet a partly reset slave. In ``test_mode`` the reset synchronizer is bypassed, so that scan controls the compute reset.
 
-Every register takes a synchronous reset, except the reset synchronizers and the bridge's holding registers, which have no reset and load only at a request or an acknowledge. Clock gates are ICG cells behind ``mpt_clock_gate``. Their test enable is ``scan_en``, and their enable is forced on while their domain is in reset, so that gated registers see the reset edge.
+Every control and state register takes a synchronous reset. The reset synchronizers have an asynchronous one, and the bridge's holding registers have none and load only at a request or an acknowledge. Datapath pipeline registers (interpolator windows, coefficients and partial products, the estimator, divider and loop pipelines, the symbol buffer's words) have no reset either, because a valid bit that is reset qualifies every use of their contents. The four-state reset simulation (checks/reset_x.sh) shows that no output is unknown after either reset. Clock gates are ICG cells behind ``mpt_clock_gate``. Their test enable is ``scan_en``, and their enable is forced on while their domain is in reset, so that gated registers see the reset edge.
 
 The register bridge passes a request level from ``hclk`` to ``clk`` and an acknowledge level back, each through a two-flop synchronizer. Address, write data and read data are held stable while they are in flight, so they are qualified by the synchronized request or acknowledge. The fabric's acknowledge synchronizer resets to 1 (busy), and the compute half takes a request only after it has seen the request low since its own reset. The compute-in-reset flag is set asynchronously by ``rst_n`` in a pair of ``hclk`` flops that stretch the event, and the slave uses it only after two further ``hclk`` flops, so that its assertion never lands inside a setup window of the slave's state.
 
@@ -258,19 +258,19 @@ The first syntheses of the whole design (flow/synth.tcl, LVT, no scan, at the sl
    * - ``TAPS``
      - Cells
      - Flip-flops
-     - Cell area (um²)
+     - Area with the SRAMs (um²)
    * - 4
      - 80,564
-     - 8,405
-     - 9,985
+     - 8,409
+     - 18,235
    * - 3
      - 75,286
-     -
-     -
+     - 7,882
+     - 17,647
    * - 2
      - 66,152
-     - 7,018
-     - 8,219
+     - 7,022
+     - 16,475
 
 We build at ``TAPS`` = 2, the size nearest the planned 50,000 cells. The first estimate of 44,000 cells at ``TAPS`` = 4 was low mostly in the arithmetic. Mapped alone, the beamformer's complex products came to about 15,000 cells and the correlator's terms and accumulators to about 8,000, against 8,000 and 4,400 estimated, and synthesis adds about 13,000 buffers and inverters. At ``TAPS`` = 2 the whole design stays below the specification's ceiling of 100,000 cells after scan, the clock tree and repair (run records in runs/).
 

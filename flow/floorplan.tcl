@@ -99,6 +99,32 @@ proc find_ram {master quadrant} {
 
 set symbol fakeram_256x128
 set estimate fakeram_256x64
+# The SRAM pins stand one M4 pitch apart, so each must sit on an M4 track
+# or its neighbours block its escape. A macro's origin is therefore moved
+# off the core edge onto the track grid, by less than one pitch.
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_first [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_first}]
+proc pin_offset {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} { return [expr {([$box yMin] + [$box yMax]) / 2}] }
+      }
+    }
+  }
+  error "[$master getName] has no M4 signal pin"
+}
+proc on_track {master y edge} {
+  global m4_first m4_pitch dbu
+  set offset [pin_offset [[ord::get_db] findMaster $master]]
+  set y_dbu [expr {round($y * $dbu)}]
+  set steps [expr {double($y_dbu + $offset - $m4_first) / $m4_pitch}]
+  set steps [expr {$edge eq "north" ? floor($steps) : ceil($steps)}]
+  return [expr {($m4_first - $offset + $steps * $m4_pitch) / double($dbu)}]
+}
+
 set symbol_height [expr {[[[ord::get_db] findMaster $symbol] getHeight] / double($dbu)}]
 set estimate_height [expr {[[[ord::get_db] findMaster $estimate] getHeight] / double($dbu)}]
 set ram_width [expr {[[[ord::get_db] findMaster $symbol] getWidth] / double($dbu)}]
@@ -133,7 +159,7 @@ foreach column $columns {
   foreach entry [lrange $column 2 end] {
     lassign $entry master quadrant edge
     set height [expr {$master eq $symbol ? $symbol_height : $estimate_height}]
-    set y [expr {$edge eq "north" ? $core_top - $height : $core_bottom}]
+    set y [on_track $master [expr {$edge eq "north" ? $core_top - $height : $core_bottom}] $edge]
     set name [find_ram $master $quadrant]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     [$block findInst $name] setPlacementStatus LOCKED

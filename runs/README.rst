@@ -1,0 +1,90 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are in ps at the slow corner for setup and at the fast corner for hold (ideal clocks before the clock tree, at SS only), from the stage's own report (estimated parasitics), not from sign-off. Area is the standard-cell area without taps and fill. R02 to R04 ran on the netlist of commit 19c8e66 with stage scripts that were committed later (a169a61), before the tie-cell and port-buffer steps and without scan. R07 ran on the same placement as R05.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um²)
+   * - R01 trial syntheses
+     - d884a51
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 66,152 to 80,564
+     -
+   * - R02 placement, no scan
+     - 19c8e66
+     - placement
+     - −1.2
+     - −1.2
+     - −12.0
+     -
+     -
+     - 67,625
+     - 8,366
+   * - R03 clock tree, no scan
+     - 19c8e66
+     - clock tree
+     - +1.8
+     - 0
+     - +7.5
+     -
+     -
+     - 73,923
+     - 8,903
+   * - R04 routing, no scan
+     - 19c8e66
+     - detailed routing, stopped (DRT-0255)
+     - +0.2
+     - 0
+     - 
+     - 0
+     -
+     -
+     -
+   * - R05 placement with scan
+     - a169a61
+     - placement
+     - −8.0
+     - −60.4
+     - +11.4
+     -
+     -
+     - 69,505
+     - 9,123
+   * - R06 clock tree with scan
+     - a169a61
+     - clock tree
+     - +1.1
+     - 0
+     - −7.2
+     -
+     -
+     - 75,531
+     - 9,639
+   * - R07 routing with scan
+     - a169a61
+     - detailed routing, stopped (DRT-0255)
+     - −68.7 before repair
+     - −6,214
+     - −4.5
+     - 0
+     -
+     - 75,531
+     - 9,639
+
+Records: r01_taps.rst (R01), r02_place_noscan.rst (R02), r03_cts_delay_buffers.rst (R03), r04_sram_pin_access.rst (R04 and R07).
