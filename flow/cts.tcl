@@ -1,0 +1,114 @@
+source flow/setup.tcl
+read_db $build_dir/3_place.odb
+read_corner_libraries
+read_timing $flow_sdc
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well ahead of the registers that talk to them. They are taken off the net
+# here and joined to the nearest register leaf of the built tree below.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend sram_clock_pins [list $pin [$pin getNet]]
+  $pin disconnect
+}
+
+# TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -dont_use_dummy_load -repair_clock_nets
+
+# DELAY BUFFERS
+# The builder counts the clock gates as macro sinks and delays the ungated
+# register tree to match its estimate of the gated branches. Built, the gated
+# branches come out about 90 ps earlier than that, so the delay buffers ahead
+# of each register tree's root are taken out again.
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_regs_* [$inst getName]]} continue
+  set net [[$inst findITerm A] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set upstream [$driver getInst]
+    if {![string match delaybuf_* [$upstream getName]]} break
+    lappend delay_buffers [$upstream getName]
+    set net [[$upstream findITerm A] getNet]
+  }
+}
+puts "removing [llength $delay_buffers] delay buffers: $delay_buffers"
+if {[llength $delay_buffers]} { remove_buffers {*}$delay_buffers }
+
+# SRAMs ON REGISTER LEAVES
+# Each SRAM joins the ungated leaf net of its own clock whose driver lies
+# nearest its clock pin.
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set has_register 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} continue
+      if {[string match BUF* [$master getName]] || [string match CLKBUF* [$master getName]]} {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        set has_register 1
+      }
+    }
+    if {$has_register} { lappend leaves $net }
+  }
+  return $leaves
+}
+foreach entry $sram_clock_pins {
+  lassign $entry pin root
+  lassign [pin_location $pin] x y
+  set best ""
+  set best_distance 1e12
+  foreach net [leaf_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [pin_location $driver] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "no clock leaf found for [[$pin getInst] getName]" }
+  $pin connect $best
+  puts [format "SRAM %s clock joins %s, %.1f um away" [[$pin getInst] getName] [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+
+# TIMING AFTER THE TREE
+# Port budgets count from the mean clock arrival, so the SDC is read again
+# once the tree exists.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_timing $flow_sdc
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+report_stage 4_cts_before_repair
+
+# REPAIR
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew > $report_dir/4_cts_skew.txt
+report_stage 4_cts
+write_db $build_dir/4_cts.odb
