@@ -4,7 +4,7 @@ SHELL := /bin/bash
 TOP := calpe_mpt
 CONFIG := signoff/$(TOP).toml
 
-.PHONY: test model cases function flow-check libs synth floorplan place cts route final
+.PHONY: test model cases function flow-check checks signoff libs synth floorplan place cts route final
 
 BUILD := build/$(TOP)
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -31,7 +31,7 @@ cases:
 	python3 model/gen_cases.py
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/test
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/test
 
 flow-check: $(BUILD)/3_place.odb
 	signoff run $(CONFIG) --early $(BUILD)/3_place.odb
@@ -115,3 +115,23 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.sh
 	flow/gds.sh $(BUILD) > $(BUILD)/logs/6_gds.log 2>&1
 
 final: $(BUILD)/final.gds
+
+# OWN CHECKS
+# What sign-off does not measure, on the final database and netlist. Each
+# script writes its figures into build/calpe_mpt/checks/ and fails on a miss.
+CHECKS := $(BUILD)/checks
+checks: $(BUILD)/final.gds
+	mkdir -p $(CHECKS)
+	status=0; \
+	checks/floorplan.tcl --stitched $(BUILD)/final.odb $(CHECKS)/floorplan.txt || status=1; \
+	SCAN_DB=$(BUILD)/final.odb checks/scan_shift.sh || status=1; \
+	checks/reset_x.sh $(CHECKS)/reset_x.txt || status=1; \
+	checks/vt_mix.tcl $(BUILD)/final.odb $(CHECKS)/vt_mix.txt || status=1; \
+	checks/clock_skew.tcl $(BUILD)/final.odb $(CHECKS)/clock_skew.txt || status=1; \
+	exit $$status
+
+# SIGN-OFF
+# The whole flow from a clean checkout, then every check of the sign-off
+# command and the project's own scripts.
+signoff: $(BUILD)/final.gds
+	signoff run $(CONFIG) ; status=$$?; $(MAKE) checks || status=1; exit $$status

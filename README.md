@@ -38,7 +38,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 
 ## Test
 
-`make test` is the test command that CI (`.ci/run`) calls. It runs the model tests, `signoff run signoff/calpe_mpt.toml --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check (`checks/floorplan.tcl`). Open items stand in `signoff/pending`, a row each with its reason.
+`make test` is the test command that CI (`.ci/run`) calls. It runs the model tests, `signoff run signoff/calpe_mpt.toml --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database and the floorplan check (`checks/floorplan.tcl`). Open items stand in `signoff/pending`, a row each with its reason.
 
 ## Build
 
