@@ -77,10 +77,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$top_pitch / 2.
 add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $m8_offset
 
-# pdngen's default cut arrays above M5 break the deck's cut spacing (V6 wants
-# 45 nm, V8 more than its LEF value), hence the cut pitches. The stacks from
-# M5 to M8 are held to six rows, so that their M6 and M7 pads leave most
-# tracks under the M8 straps free for signals.
+# pdngen's default arrays break the deck's V6 spacing of 45 nm (the LEF
+# allows 34 nm), and V8 arrays at the LEF's minimum pitch fail the GDS wire
+# trace, hence the cut pitches. The stacks from M5 to M8 are held to six
+# rows, so that their M6 and M7 pads leave most tracks under the M8 straps
+# free for signals.
 set stack_rows 6
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -62,6 +62,62 @@ name = ["hrdata", "hreadyout", "hresp", "irq"]
 modes = ["shift"]
 output_ns = [0.0, 1.25]
 
+# POWER
+# The feed points model 16 um bumps on a 50 um array for each rail, the
+# VSS array shifted by half a pitch, each feeding the M8 and M9 crossings
+# under it. flow/pdn.tcl prints them for the current outline into its
+# report (reports/pdn.txt); they are copied here from that report.
+[power]
+sources.VDD = [
+  ["M9", 48.680, 7.080], ["M9", 48.680, 12.280], ["M9", 48.680, 17.480], ["M9", 53.880, 7.080],
+  ["M9", 53.880, 12.280], ["M9", 53.880, 17.480], ["M9", 59.080, 7.080], ["M9", 59.080, 12.280],
+  ["M9", 59.080, 17.480], ["M9", 48.680, 53.880], ["M9", 48.680, 59.080], ["M9", 48.680, 64.280],
+  ["M9", 53.880, 53.880], ["M9", 53.880, 59.080], ["M9", 53.880, 64.280], ["M9", 59.080, 53.880],
+  ["M9", 59.080, 59.080], ["M9", 59.080, 64.280], ["M9", 48.680, 105.880], ["M9", 48.680, 111.080],
+  ["M9", 48.680, 116.280], ["M9", 53.880, 105.880], ["M9", 53.880, 111.080], ["M9", 53.880, 116.280],
+  ["M9", 59.080, 105.880], ["M9", 59.080, 111.080], ["M9", 59.080, 116.280], ["M9", 100.680, 7.080],
+  ["M9", 100.680, 12.280], ["M9", 100.680, 17.480], ["M9", 105.880, 7.080], ["M9", 105.880, 12.280],
+  ["M9", 105.880, 17.480], ["M9", 100.680, 53.880], ["M9", 100.680, 59.080], ["M9", 100.680, 64.280],
+  ["M9", 105.880, 53.880], ["M9", 105.880, 59.080], ["M9", 105.880, 64.280], ["M9", 100.680, 105.880],
+  ["M9", 100.680, 111.080], ["M9", 100.680, 116.280], ["M9", 105.880, 105.880], ["M9", 105.880, 111.080],
+  ["M9", 105.880, 116.280], ["M9", 147.480, 7.080], ["M9", 147.480, 12.280], ["M9", 147.480, 17.480],
+  ["M9", 152.680, 7.080], ["M9", 152.680, 12.280], ["M9", 152.680, 17.480], ["M9", 157.880, 7.080],
+  ["M9", 157.880, 12.280], ["M9", 157.880, 17.480], ["M9", 147.480, 53.880], ["M9", 147.480, 59.080],
+  ["M9", 147.480, 64.280], ["M9", 152.680, 53.880], ["M9", 152.680, 59.080], ["M9", 152.680, 64.280],
+  ["M9", 157.880, 53.880], ["M9", 157.880, 59.080], ["M9", 157.880, 64.280], ["M9", 147.480, 105.880],
+  ["M9", 147.480, 111.080], ["M9", 147.480, 116.280], ["M9", 152.680, 105.880], ["M9", 152.680, 111.080],
+  ["M9", 152.680, 116.280], ["M9", 157.880, 105.880], ["M9", 157.880, 111.080], ["M9", 157.880, 116.280],
+  ["M9", 199.480, 7.080], ["M9", 199.480, 12.280], ["M9", 199.480, 17.480], ["M9", 204.680, 7.080],
+  ["M9", 204.680, 12.280], ["M9", 204.680, 17.480], ["M9", 209.880, 7.080], ["M9", 209.880, 12.280],
+  ["M9", 209.880, 17.480], ["M9", 199.480, 53.880], ["M9", 199.480, 59.080], ["M9", 199.480, 64.280],
+  ["M9", 204.680, 53.880], ["M9", 204.680, 59.080], ["M9", 204.680, 64.280], ["M9", 209.880, 53.880],
+  ["M9", 209.880, 59.080], ["M9", 209.880, 64.280], ["M9", 199.480, 105.880], ["M9", 199.480, 111.080],
+  ["M9", 199.480, 116.280], ["M9", 204.680, 105.880], ["M9", 204.680, 111.080], ["M9", 204.680, 116.280],
+  ["M9", 209.880, 105.880], ["M9", 209.880, 111.080], ["M9", 209.880, 116.280],
+]
+sources.VSS = [
+  ["M9", 25.280, 30.480], ["M9", 25.280, 35.680], ["M9", 25.280, 40.880], ["M9", 30.480, 30.480],
+  ["M9", 30.480, 35.680], ["M9", 30.480, 40.880], ["M9", 25.280, 82.480], ["M9", 25.280, 87.680],
+  ["M9", 30.480, 82.480], ["M9", 30.480, 87.680], ["M9", 25.280, 129.280], ["M9", 25.280, 134.480],
+  ["M9", 25.280, 139.680], ["M9", 30.480, 129.280], ["M9", 30.480, 134.480], ["M9", 30.480, 139.680],
+  ["M9", 72.080, 30.480], ["M9", 72.080, 35.680], ["M9", 72.080, 40.880], ["M9", 77.280, 30.480],
+  ["M9", 77.280, 35.680], ["M9", 77.280, 40.880], ["M9", 82.480, 30.480], ["M9", 82.480, 35.680],
+  ["M9", 82.480, 40.880], ["M9", 72.080, 82.480], ["M9", 72.080, 87.680], ["M9", 77.280, 82.480],
+  ["M9", 77.280, 87.680], ["M9", 82.480, 82.480], ["M9", 82.480, 87.680], ["M9", 72.080, 129.280],
+  ["M9", 72.080, 134.480], ["M9", 72.080, 139.680], ["M9", 77.280, 129.280], ["M9", 77.280, 134.480],
+  ["M9", 77.280, 139.680], ["M9", 82.480, 129.280], ["M9", 82.480, 134.480], ["M9", 82.480, 139.680],
+  ["M9", 124.080, 30.480], ["M9", 124.080, 35.680], ["M9", 124.080, 40.880], ["M9", 129.280, 30.480],
+  ["M9", 129.280, 35.680], ["M9", 129.280, 40.880], ["M9", 134.480, 30.480], ["M9", 134.480, 35.680],
+  ["M9", 134.480, 40.880], ["M9", 124.080, 82.480], ["M9", 124.080, 87.680], ["M9", 129.280, 82.480],
+  ["M9", 129.280, 87.680], ["M9", 134.480, 82.480], ["M9", 134.480, 87.680], ["M9", 124.080, 129.280],
+  ["M9", 124.080, 134.480], ["M9", 124.080, 139.680], ["M9", 129.280, 129.280], ["M9", 129.280, 134.480],
+  ["M9", 129.280, 139.680], ["M9", 134.480, 129.280], ["M9", 134.480, 134.480], ["M9", 134.480, 139.680],
+  ["M9", 176.080, 30.480], ["M9", 176.080, 35.680], ["M9", 176.080, 40.880], ["M9", 181.280, 30.480],
+  ["M9", 181.280, 35.680], ["M9", 181.280, 40.880], ["M9", 176.080, 82.480], ["M9", 176.080, 87.680],
+  ["M9", 181.280, 82.480], ["M9", 181.280, 87.680], ["M9", 176.080, 129.280], ["M9", 176.080, 134.480],
+  ["M9", 176.080, 139.680], ["M9", 181.280, 129.280], ["M9", 181.280, 134.480], ["M9", 181.280, 139.680],
+]
+
 # CLOCK CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
