@@ -54,32 +54,32 @@ First review
      - With rst_n low at power-up the gate enables go off and gated loop-state registers never see a reset edge, so the first scrub finds double errors.
      - serious
      - ``mpt_clock_gate`` forces its enable on while its domain is in reset.
-     - planned: four-state reset simulation in Icarus. ``reset_compute`` resets with the state-word gates closed, but the words hold zero there, so it does not show the fault.
+     - four-state reset simulation (checks/reset_x.sh): every gated register that takes a reset leaves X with the gates as built, for each reset alone and both; a copy of the gate without its reset override left 15 gated registers unknown. ``reset_compute`` resets with the state-word gates closed, but the words hold zero there, so it does not show the fault.
    * - R9
      - At 5,200 um² of cells the core at 52% and 1.6:1 is 204 x 128 um, while a column of 84 + 42 um SRAM with halos needs 130 to 134 um.
      - serious
      - Macros flush with the core's edges with 2 um between them, and a fallback of stacked estimate memories for a lower core.
-     - planned: floorplan check on the placed design in CI and a placement run at the freeze outline
+     - floorplan check (checks/floorplan.tcl) on the placed design in CI: columns, orientations, halos, flush edges, no overlap; placement runs R05 and R08. The outline is not frozen yet.
    * - R10
      - A port budget charged with the whole insertion delay leaves 395 ps on the steering bus.
      - minor
      - Budgets count from the mean clock arrival; sum and steering port registers sit on ungated branches within 30 ps of it.
-     - planned: sign-off clock and slack checks, and the port-register skew script
+     - port-register skew script (checks/clock_skew.tcl) after the clock tree of R06: sum registers within 14.5 ps and steering registers within 11.2 ps of the mean arrival; planned: the sign-off clocks and slack checks on the routed design
    * - R11
      - Scan-flop overhead and the SRAM read time at SS were optimistic.
      - minor
      - About 750 ps of logic a stage, read data registered at once, SRAM-based figures marked as estimates.
-     - planned: placed timing at the slow corner
+     - placed timing at the slow corner with scan flops: WNS −8.0 ps (R05) and −13.5 ps (R08), then met after the clock tree
    * - R12
      - Hold padding on 720 SRAM inputs was missing from the cell count.
      - minor
      - About 1,000 hold buffers are counted in the plan.
-     - planned: cell counts at synthesis and after hold repair
+     - cell counts: 66,152 at synthesis (R01), 75,560 after hold repair with 5,676 hold buffers (R08)
    * - R13
      - The interpolator prefill exceeds 16 cycles at TAPS 5 and 6.
      - minor
-     - Back-to-back estimate reads during prefill and a start delay of up to 24 cycles.
-     - ``workload`` latency figure, 1,076 cycles at ``TAPS`` = 4 (``TAPS`` 5 and 6 not run)
+     - Back-to-back estimate reads during prefill and a start delay of ``TAPS`` + 10 cycles (12 at ``TAPS`` = 2, at most 16).
+     - ``workload`` latency figure, 1,074 cycles at ``TAPS`` = 2 (1,076 at ``TAPS`` = 4 before the change; 5 and 6 not run)
    * - R14
      - A first 128 cycles after a last leaves only 127 idle cycles.
      - minor
@@ -117,7 +117,7 @@ Second review
      - The compute-in-reset flag is asserted asynchronously and fed the running AHB slave directly. rst_n falling just before an hclk edge can leave part of the slave's state in the ERROR response and part in the wait state, so the master sees OKAY with bad data, a one-cycle ERROR or a hang.
      - serious
      - The asynchronously set flops only catch and stretch the event. The slave uses the flag after two further hclk flops.
-     - ``reset_compute`` (ten reset offsets within accesses, OKAY only within 10 ns of ``rst_n`` falling); planned: the crossings check of sign-off
+     - ``reset_compute`` (ten reset offsets within accesses, OKAY only within 10 ns of ``rst_n`` falling); the crossings check of sign-off passed on the clock-tree database of R03
    * - S2
      - hresetn released through a synchronizer leaves the slave in reset for two cycles after the port rises. A transfer in that window gets OKAY and is lost.
      - serious
