@@ -62,6 +62,12 @@ name = ["hrdata", "hreadyout", "hresp", "irq"]
 modes = ["shift"]
 output_ns = [0.0, 1.25]
 
+# NETLIST STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave needs only htrans[1]: NONSEQ and SEQ start an access alike, and IDLE and BUSY get the same zero-wait OKAY"
+
 # POWER
 # The feed points model 16 um bumps on a 50 um array for each rail, the
 # VSS array shifted by half a pitch, each feeding the M8 and M9 crossings
