@@ -4,7 +4,7 @@ SHELL := /bin/bash
 TOP := calpe_mpt
 CONFIG := signoff/$(TOP).toml
 
-.PHONY: test model cases function flow-check checks signoff libs synth floorplan place cts route final
+.PHONY: test model cases function flow-check checks signoff eco views libs synth floorplan place cts route final
 
 BUILD := build/$(TOP)
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -63,6 +63,7 @@ inputs_pdn := flow/setup.tcl flow/pdn.tcl
 inputs_place := flow/setup.tcl flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl constraints/func.sdc
 inputs_cts := flow/setup.tcl flow/cts.tcl constraints/func.sdc
 inputs_route := flow/setup.tcl flow/route.tcl constraints/func.sdc
+inputs_eco := flow/setup.tcl flow/eco.tcl constraints/func.sdc
 inputs_final := flow/setup.tcl flow/final.tcl constraints/func.sdc
 
 .PHONY: FORCE
@@ -107,8 +108,18 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(STAMPS)/route
 
 route: $(BUILD)/5_route.odb
 
+# ECO
+# Repair on the extracted routed design, then the touched nets rerouted.
+$(BUILD)/5_route.spef: $(BUILD)/5_route.odb flow/extract.tcl
+	EXTRACT_STAGE=5_route $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/5_extract.log 2>&1
+
+$(BUILD)/5_eco.odb: $(BUILD)/5_route.spef $(STAMPS)/eco
+	$(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_eco.log 2>&1
+
+eco: $(BUILD)/5_eco.odb
+
 # FINAL VIEWS
-$(BUILD)/final.odb: $(BUILD)/5_route.odb $(STAMPS)/final
+$(BUILD)/final.odb: $(BUILD)/5_eco.odb $(STAMPS)/final
 	$(OPENROAD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1
 
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.sh
@@ -135,3 +146,11 @@ checks: $(BUILD)/final.gds
 # command and the project's own scripts.
 signoff: $(BUILD)/final.gds
 	signoff run $(CONFIG) ; status=$$?; $(MAKE) checks || status=1; exit $$status
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in build/calpe_mpt/views.
+$(BUILD)/views/calpe_mpt_fast.lib: $(BUILD)/final.gds flow/views.tcl
+	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(BUILD)/logs/7_views_slow.log 2>&1
+	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(BUILD)/logs/7_views_fast.log 2>&1
+
+views: $(BUILD)/views/calpe_mpt_fast.lib

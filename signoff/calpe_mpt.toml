@@ -1,5 +1,6 @@
 include = "signoff/calpe_mpt.limits.toml"
 design = "design.json"
+patience = 3                       # 75,000 cells: every tool gets three times its usual time
 
 [files]
 synth = "build/calpe_mpt/1_synth.v"
