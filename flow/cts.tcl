@@ -42,8 +42,11 @@ puts "removing [llength $delay_buffers] delay buffers: $delay_buffers"
 if {[llength $delay_buffers]} { remove_buffers {*}$delay_buffers }
 
 # SRAMs ON REGISTER LEAVES
-# Each SRAM joins the ungated leaf net of its own clock whose driver lies
-# nearest its clock pin.
+# Each SRAM gets a clock buffer of its own beside its clock pin, driven from
+# the net that feeds the register leaf nearest that pin. It then sits one
+# level below the same branch as the leaf's registers and arrives with
+# them, without loading the leaf (a shared leaf reached 83 ps of slew at the
+# typical corner, against 60).
 proc pin_location {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -58,7 +61,7 @@ proc leaf_nets {root} {
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       if {[$iterm isOutputSignal]} continue
-      if {[string match BUF* [$master getName]] || [string match CLKBUF* [$master getName]]} {
+      if {[string match BUF* [$master getName]]} {
         lappend pending [[[$iterm getInst] findITerm Y] getNet]
       } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
         set has_register 1
@@ -68,6 +71,8 @@ proc leaf_nets {root} {
   }
   return $leaves
 }
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set gap [ord::microns_to_dbu 3.0]
 foreach entry $sram_clock_pins {
   lassign $entry pin root
   lassign [pin_location $pin] x y
@@ -79,15 +84,29 @@ foreach entry $sram_clock_pins {
     lassign [pin_location $driver] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} { error "no clock leaf found for [[$pin getInst] getName]" }
-  $pin connect $best
-  puts [format "SRAM %s clock joins %s, %.1f um away" [[$pin getInst] getName] [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
+  set feed [[[$best getInst] findITerm A] getNet]
+  set sram [$pin getInst]
+  set name clkbuf_sram_[string map {. _} [$sram getName]]
+  set buffer [odb::dbInst_create $block $sram_buffer $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  # Placed just outside the macro's halo, level with its clock pin; the
+  # detailed placement below makes it legal.
+  set box [$sram getBBox]
+  set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? [$box xMax] + $gap : [$box xMin] - $gap - [$sram_buffer getWidth]}]
+  $buffer setLocation $side $y
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM %s clock from %s through %s" [$sram getName] [$feed getName] $name]
 }
+global_connect
 
 # TIMING AFTER THE TREE
 # Port budgets count from the mean clock arrival, so the SDC is read again

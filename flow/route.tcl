@@ -19,7 +19,9 @@ write_db $build_dir/5_1_global.odb
 # REPAIR ON GLOBAL WIRES
 estimate_parasitics -global_routing
 report_stage 5_global_before_repair
-repair_design -slew_margin 10 -cap_margin 10
+# Extracted wires read slews up to 18% above the global-route estimate on
+# long nets of the playback logic, so slew and capacitance keep 25% in hand.
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 0 -repair_tns 100
 # The global-route estimate read hold about 14 ps better than the extracted
 # wires on scan inputs and SRAM addresses, so hold gets a 20 ps margin here.

@@ -86,5 +86,25 @@ Each run that decided something has a record beside this table. Slacks are in ps
      -
      - 75,531
      - 9,639
+   * - R08 first complete route
+     - bd2092f
+     - detailed routing, 0 router violations
+     - +10.4 (extracted)
+     - 0
+     - −6.2 (extracted)
+     - 0
+     - 0
+     - 75,699
+     - 9,658
+   * - R09 first full sign-off
+     - b432cc9
+     - sign-off: 25 passed, 4 failed
+     - +10.4
+     - 0
+     - −0.35
+     - 0
+     - 0
+     - 75,699
+     - 9,658
 
-Records: r01_taps.rst (R01), r02_place_noscan.rst (R02), r03_cts_delay_buffers.rst (R03), r04_sram_pin_access.rst (R04 and R07).
+Records: r01_taps.rst (R01), r02_place_noscan.rst (R02), r03_cts_delay_buffers.rst (R03), r04_sram_pin_access.rst (R04 and R07), r08_first_route.rst (R08), r09_first_signoff.rst (R09). R09's figures are sign-off's own.
