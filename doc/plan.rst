@@ -274,4 +274,4 @@ The first syntheses of the whole design (flow/synth.tcl, LVT, no scan, at the sl
 
 We build at ``TAPS`` = 2, the size nearest the planned 50,000 cells. The first estimate of 44,000 cells at ``TAPS`` = 4 was low mostly in the arithmetic. Mapped alone, the beamformer's complex products came to about 15,000 cells and the correlator's terms and accumulators to about 8,000, against 8,000 and 4,400 estimated, and synthesis adds about 13,000 buffers and inverters. At ``TAPS`` = 2 the whole design stays below the specification's ceiling of 100,000 cells after scan, the clock tree and repair (run records in runs/).
 
-The outline is fixed at RTL freeze from the scan-replaced netlist and the SRAMs at 52% starting utilization, 1.6 to 1 with the long side east-west. The block has one level, so its own timing is its flat timing.
+The outline is fixed at RTL freeze from the scan-replaced netlist and the SRAMs at 52% starting utilization, 1.6 to 1 with the long side east-west. At the freeze (commit d551ef8) the scan-replaced cells take 8,742 um² and the SRAMs 8,427 um², which gives a core of 229.446 x 143.910 um (33,020 um²) inside a die of 231.606 x 146.070 um (33,831 um²). The core is 1.59 to 1, since its height is rounded up to whole rows. The block has one level, so its own timing is its flat timing.

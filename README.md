@@ -2,27 +2,32 @@
 
 Calpe-MPT is the monopulse pointing tracker of a flat-panel OFDM satellite terminal SoC. It takes the four FFT output streams of the subarray quadrants, estimates each quadrant's channel from the scattered pilots, forms the sum beam and the azimuth and elevation difference beams, and closes a second-order loop on the two phase slopes that steer the array. It is hardened as one flat ASAP7 macro, `calpe_mpt`, with eight SRAMs, at a 1.0625 GHz compute clock. The SoC carries two copies, one per tracked beam.
 
-The design is not signed off. The RTL is not frozen, and no full sign-off run has completed yet.
+The design is not signed off. The first full sign-off run (R09) passed 25 checks and missed on hold by 0.35 ps, on clock slew at the typical corner and on the slew of one net; these stand in `signoff/pending`, and the fixes are in the flow for the next run.
 
-![Placed layout, run R05](runs/img/place_scan.png)
+The RTL is frozen at commit d551ef8 (the last change to `rtl/`). The outline is fixed from that netlist, scan-replaced, with the SRAMs at 52% starting utilization and 1.6:1: a die of 231.606 x 146.070 um (33,831 um²) with a core of 229.446 x 143.910 um (33,020 um²), long side east-west. After the freeze an RTL change needs a reason from a report, a review finding or a failing test.
 
-The picture shows the placed design of run R05: the memory band in the west (symbol and estimate memories of q0 and q2 in the first two columns, q1 and q3 in the next two), the logic channels between them, and the beamformer, correlator, divider and loop filter east of the band.
+![Routed layout, run R08](runs/img/route.png)
+
+The picture shows the routed design of run R08: the memory band in the west (symbol and estimate memories of q0 and q2 in the first two columns, q1 and q3 in the next two), the logic channels between them, and the beamformer, correlator, divider and loop filter east of the band.
 
 ## Targets
 
-Figures name the run that made them (runs/README.rst). Timing figures are the flow's own, with estimated parasitics, until a sign-off run exists.
+Figures name the run that made them (runs/README.rst). Figures that rest on the SRAMs' typical-only views (paths through the SRAMs, power, IR drop) are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock | 1.0625 GHz at SS, 0.63 V, 100 C with 5% OCV | placed: WNS −8 ps, TNS −60 ps; after the clock tree +1.1 ps, hold −7.2 ps at FF | R05, R06 |
-| Fabric clock | 400 MHz | met in the same runs | R05, R06 |
-| Scan shift | 100 MHz, full scan | 7,018 scan flops in 9 chains; shift simulation passes | R05 |
-| Latency, last bin to steering update | at most 1,202 cycles | 1,074 cycles | bench, commit 99a876d |
-| Throughput | 100% of offered bins | 100% | bench, commit 99a876d |
-| SLVT share of cells | at most 35% | 0.4% after the clock tree | R06 |
-| Starting utilization | 52%, 1.6:1 outline | 52.0%, core 229.4 x 143.9 um (1.59:1), not yet frozen | R05 |
-| Cells | about 50,000, at most 100,000 | 66,152 synthesized (TAPS 2), 75,531 after the clock tree | R01, R06 |
-| Static IR drop | at most 2% per rail | 1.4%, the grid stage's own estimate on the floorplan | grid stage |
+| Compute clock | 1.0625 GHz at SS, 0.63 V, 100 C with 5% OCV; hold at FF | setup slack +10.4 ps at SS; hold −0.35 ps at FF on two SRAM address inputs (pending) | R09, sign-off |
+| Fabric clock | 400 MHz | met (within the same slack figures) | R09, sign-off |
+| Scan shift | 100 MHz, full scan | shift mode setup +260 ps at SS; 7,018 scan flops in 9 chains; shift simulation passes | R09, sign-off and checks/scan_shift.sh |
+| Latency, last bin to steering update | at most 1,202 cycles | 1,074 cycles | R09, sign-off goals |
+| Throughput | 100% of offered bins | 100% | R09, sign-off goals |
+| SLVT share of cells | at most 35% | 1.44% | R09, checks/vt_mix.tcl |
+| Starting utilization | 52%, 1.6:1 outline | 52.0%, core 1.59:1; 55.2% after routing | R09, checks/floorplan.tcl |
+| Cells | about 50,000, at most 100,000 | 66,346 synthesized (TAPS 2), 75,699 placed | R09, sign-off |
+| Static IR drop | at most 2% per rail | 1.32% (9.2 mV) at TT | R09, sign-off |
+| Routing layers | M1 to M7, a third of M7 kept | no signal above M7; 1,207 of 3,619 M7 tracks kept, no signal in them | R09, sign-off and checks/floorplan.tcl |
+| Port registers | sum and steering within 30 ps of the mean clock arrival | within 18.8 ps (sum) and 11.0 ps (steering) at SS | R09, checks/clock_skew.tcl |
+| Power | (for the record) | 66.2 mW in the workload, 40.0 of it the SRAMs' stated power | R09, sign-off |
 
 ## Documents
 
