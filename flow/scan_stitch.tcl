@@ -1,35 +1,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# CLOCK DOMAIN
-proc clock_domain {iterm} {
-  set inverted 0
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
-    foreach port [$net getBTerms] {
-      return [expr {$inverted ? "inverted [$port getName]" : [$port getName]}]
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set iterm [$inst findITerm CLK]
-    } elseif {[regexp {^(BUF|HB|CKBUF)} $master]} {
-      set iterm [$inst findITerm A]
-    } elseif {[regexp {^(INV|CKINV)} $master]} {
-      set inverted [expr {!$inverted}]
-      set iterm [$inst findITerm A]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
+# The placement stage sources flow/scan_replace.tcl first, which defines
+# clock_domain, the trace from a clock pin back to its port.
 
 # SNAKE ORDER
 # An even number of columns puts both ends of a chain on the south side of
