@@ -70,15 +70,17 @@ proc read_views {} {
   read_libraries
 }
 
-# The flow times the functional SDC with scan_en left free, so that the
-# scan shift paths get hold repair with the functional ones. Sign-off holds
-# it by case analysis in each mode.
+# The flow times the functional SDC with scan_en and test_mode left free,
+# so that the scan shift paths get hold repair with the functional ones and
+# nets that test_mode gates are not taken as constants and skipped by repair.
+# Sign-off holds both by case analysis in each mode.
 set flow_sdc $func_sdc
 proc read_timing {sdc} {
   global platform dont_use threads
   set_thread_count $threads
   read_sdc $sdc
   unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
   source $platform/setRC.tcl
   # The kit gives M8 and M9 no resistance, which stops the grid analysis.
   set_layer_rc -layer M8 -resistance 8.4e-3

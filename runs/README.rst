@@ -106,5 +106,15 @@ Each run that decided something has a record beside this table. Slacks are in ps
      - 0
      - 75,699
      - 9,658
+   * - R10 second full sign-off
+     - 077120b
+     - sign-off: 25 passed, open: electrical
+     - +11.0
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 79,529
+     - 9,939
 
-Records: r01_taps.rst (R01), r02_place_noscan.rst (R02), r03_cts_delay_buffers.rst (R03), r04_sram_pin_access.rst (R04 and R07), r08_first_route.rst (R08), r09_first_signoff.rst (R09). R09's figures are sign-off's own.
+Records: r01_taps.rst (R01), r02_place_noscan.rst (R02), r03_cts_delay_buffers.rst (R03), r04_sram_pin_access.rst (R04 and R07), r08_first_route.rst (R08), r09_first_signoff.rst (R09), r10_second_signoff.rst (R10). The figures of R09 and R10 are sign-off's own; signoff.csv holds R10's, which the record check compares.
