@@ -116,5 +116,15 @@ Each run that decided something has a record beside this table. Slacks are in ps
      - 0
      - 79,529
      - 9,939
+   * - R11 sign-off passes
+     - 627b741
+     - sign-off: SIGNOFF PASS
+     - +13.5
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 79,426
+     - 9,936
 
-Records: r01_taps.rst (R01), r02_place_noscan.rst (R02), r03_cts_delay_buffers.rst (R03), r04_sram_pin_access.rst (R04 and R07), r08_first_route.rst (R08), r09_first_signoff.rst (R09), r10_second_signoff.rst (R10). The figures of R09 and R10 are sign-off's own; signoff.csv holds R10's, which the record check compares.
+Records: r01_taps.rst (R01), r02_place_noscan.rst (R02), r03_cts_delay_buffers.rst (R03), r04_sram_pin_access.rst (R04 and R07), r08_first_route.rst (R08), r09_first_signoff.rst (R09), r10_second_signoff.rst (R10), r11_signoff_pass.rst (R11). The figures of R09 to R11 are sign-off's own; signoff.csv holds R11's, which the record check compares.
