@@ -64,12 +64,12 @@ First review
      - A port budget charged with the whole insertion delay leaves 395 ps on the steering bus.
      - minor
      - Budgets count from the mean clock arrival; sum and steering port registers sit on ungated branches within 30 ps of it.
-     - port-register skew script (checks/clock_skew.tcl) after the clock tree of R06: sum registers within 14.5 ps and steering registers within 11.2 ps of the mean arrival; planned: the sign-off clocks and slack checks on the routed design
+     - port-register skew script (checks/clock_skew.tcl) after the clock tree of R06: sum registers within 14.5 ps and steering registers within 11.2 ps of the mean arrival; the sign-off clocks and slack checks pass on the routed design (R11)
    * - R11
      - Scan-flop overhead and the SRAM read time at SS were optimistic.
      - minor
      - About 750 ps of logic a stage, read data registered at once, SRAM-based figures marked as estimates.
-     - placed timing at the slow corner with scan flops: WNS −8.0 ps (R05) and −13.5 ps (R08), then met after the clock tree
+     - placed timing at the slow corner with scan flops: WNS −8.0 ps (R05), −13.5 ps (R08) and −7.1 ps (R11); sign-off setup slack +13.5 ps on the routed design (R11)
    * - R12
      - Hold padding on 720 SRAM inputs was missing from the cell count.
      - minor
