@@ -47,7 +47,7 @@ modes = ["func"]
 output_ns = [0.0, 0.518]           # steering controller across the die
 
 [[timing.port]]
-name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready"]
+name = ["hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready"]
 modes = ["func"]
 input_ns = [0.0, 1.25]
 
@@ -90,3 +90,8 @@ max = 1202
 [[goal]]
 figure = "bench_throughput_pct"
 min = 100.0                        # every offered bin leaves on the sum beam at the input rate
+
+[[goal]]
+figure = "die_area_um2"
+min = 33797.0
+max = 33865.0                      # outline fixed at RTL freeze: 231.606 x 146.070 um, 52% start, 1.6:1

@@ -22,15 +22,10 @@ name = "fakeram_256x64"
 name = "fakeram_256x128"
 
 # PORT BUDGETS BEYOND THE SPECIFICATION'S LIST
-# hresetn is an AHB-Lite input, released on an hclk edge, and takes the
-# AHB input budget. The scan ports in functional mode and the functional
-# ports in shift mode keep budgets too, so that every port is timed in
-# both modes: the functional budgets again, and half a compute period for
-# the scan ports, which nothing reads while scan_en is low.
-[[timing.port]]
-name = "hresetn"
-modes = ["func", "shift"]
-input_ns = [0.0, 1.25]
+# The scan ports in functional mode and the functional ports in shift
+# mode keep budgets too, so that every port is timed in both modes: the
+# functional budgets again, and half a compute period for the scan ports,
+# which nothing reads while scan_en is low.
 
 [[timing.port]]
 name = ["scan_in", "scan_out"]
@@ -54,7 +49,7 @@ modes = ["shift"]
 output_ns = [0.0, 0.518]
 
 [[timing.port]]
-name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready"]
+name = ["hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready"]
 modes = ["shift"]
 input_ns = [0.0, 1.25]
 
