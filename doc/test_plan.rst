@@ -41,15 +41,15 @@ Runs
      - In the case, ``hresetn`` pulses of 1, 3 and 10 ``hclk`` cycles in mid-traffic, with settings and counters read after each. Directed, ten pulses of 1 to 4 cycles at 0 to 12 cycles after the address phase of a write or a read of ``LOOP_KP``, an access in the first cycle with ``hresetn`` high, ``LOOP_KP`` holding its old or its written value, every other register unchanged, and ``irq`` returning after the release.
      - R6, S2
    * - ``ecc``
-     - Single errors on every state word (bit 0, ``bit_b`` alone, an index beyond the codeword), double errors on every word, the held azimuth axis repeating its last good slope while elevation runs, and rewrites that clear the bad flags. After the last symbol, with the inputs idle, a single error in each state word is left to the scrub (the one in θ_az from an injection that names its bit twice), and ``ECC_CORRECTED`` and ``STATUS`` are read before any of the words. The bench adds integrator writes and injections at offsets spread over the 120 cycles after ``sum_last``, on three symbols of the case and on 35 symbols of its own.
+     - Single errors on every state word (bit 0, ``bit_b`` alone, an index beyond the codeword), double errors on every word, reads of v_az, v_el and θ_el holding a double error that return the stored data bits uncorrected (θ_el with its sign bit flipped), both in the read that finds the error and once the word is marked bad, the held azimuth axis repeating its last good slope while elevation runs, and rewrites that clear the bad flags. After the last symbol, with the inputs idle, a single error in each state word is left to the scrub (the one in θ_az from an injection that names its bit twice), and ``ECC_CORRECTED`` and ``STATUS`` are read before any of the words. The bench adds integrator writes and injections at offsets spread over the 120 cycles after ``sum_last``, on three symbols of the case and on 35 symbols of its own.
      - R4, R15
    * - ``ahb``
-     - Reset values of every register, write and read-back of every register, writes to read-only registers, write-one-to-clear and ``counter_clear``. Directed, ERROR for unmapped and unaligned addresses and for byte, halfword, 64-bit and 128-bit ``hsize``, zero-wait OKAY for IDLE, BUSY and ``hsel`` low, ``irq`` through ``IRQ_ENABLE``, a single error counted once, and a double error counted once across a scrub period and cleared by a rewrite.
+     - Reset values of every register, write and read-back of every register, writes to read-only registers, write-one-to-clear and ``counter_clear``. Directed, ERROR for unmapped and unaligned addresses and for byte, halfword, 64-bit and 128-bit ``hsize``, zero-wait OKAY for IDLE, BUSY and ``hsel`` low, ``irq`` through ``IRQ_ENABLE``, a single error counted once, and a double error read uncorrected, counted once across a scrub period and cleared by a rewrite.
      - R15
 
 Late in ``extremes``, full-scale symbols whose right half lags a quarter turn saturate the azimuth term at its negative limit, and a phase of 2 rad between the halves drives both errors beyond ±1 and both integrators into saturation. The last symbol carries eight data bins and zeros elsewhere (pilots included), so its sum power is low and ``ERROR_AZ`` resolves an azimuth term that is off by 8 in every bin. The directed part of ``reset_compute`` ends with one pulse in ``test_mode``, which bypasses the reset synchronizer and must still refuse accesses and restore every reset value.
 
-The model's own tests (``model/test_model.py``, run with pytest) cover the rounding, the SEC-DED code, the interpolator coefficients, the divider and the 127 and 128 idle-cycle rule. ``model/loop_demo.py`` closes the loop through a simple array response and shows both axes converging (R1).
+The model's own tests (``model/test_model.py``, run with pytest) cover the rounding, the SEC-DED code, the AHB read of a state word with a double error, the interpolator coefficients, the divider and the 127 and 128 idle-cycle rule. ``model/loop_demo.py`` closes the loop through a simple array response and shows both axes converging (R1).
 
 Checks outside the bench
 ------------------------

@@ -516,23 +516,32 @@ def case_ecc(taps):
     case.write(cycle + 150, m.STATUS, 0x4)
     case.read(cycle + 210, m.STATUS)
 
-    # Double errors in both integrators, then both rewritten
+    # Double errors in both integrators, then both rewritten. A read placed
+    # before the next scrub and loop update finds each error, and the word is
+    # read again once bad. Both give the stored data bits, with bit 24 of v_az
+    # and bit 31 of v_el flipped.
     case.write(cycle + 400, m.ECC_INJECT, inject(0, bit_a=1, bit_b=30))
-    case.write(cycle + 460, m.ECC_INJECT, inject(1, bit_a=0, bit_b=38))
+    case.read(cycle + 460, m.INTEG_AZ)
+    case.write(cycle + 520, m.ECC_INJECT, inject(1, bit_a=0, bit_b=38))
+    case.read(cycle + 580, m.INTEG_EL)
     cycle = quiet(records, 6)
-    case.reads(cycle, [m.ECC_UNCORRECTABLE, m.STATUS])
-    case.write(cycle + 150, m.INTEG_AZ, 1000)
-    case.write(cycle + 210, m.INTEG_EL, -2000)
-    case.reads(cycle + 270, [m.STATUS, m.INTEG_AZ, m.INTEG_EL])
+    case.reads(cycle, [m.ECC_UNCORRECTABLE, m.STATUS, m.INTEG_AZ, m.INTEG_EL])
+    case.write(cycle + 240, m.INTEG_AZ, 1000)
+    case.write(cycle + 300, m.INTEG_EL, -2000)
+    case.reads(cycle + 360, [m.STATUS, m.INTEG_AZ, m.INTEG_EL])
 
     # Double error in the azimuth slope while the loop starts to run
-    case.write(cycle + 500, m.ECC_INJECT, inject(2, bit_a=2, bit_b=9))
-    case.write(cycle + 560, m.LOOP_KP, 2500)
+    case.write(cycle + 540, m.ECC_INJECT, inject(2, bit_a=2, bit_b=9))
+    case.write(cycle + 600, m.LOOP_KP, 2500)
     cycle = quiet(records, 8)
     case.reads(cycle, [m.ECC_UNCORRECTABLE, m.STATUS])
     cycle = quiet(records, 9)
     case.write(cycle, m.SLOPE_AZ, 0x23456)
     case.write(cycle + 60, m.ECC_INJECT, inject(3, bit_a=25, bit_b=0))
+
+    # Reads of theta_el before and after it is marked bad, with its sign bit flipped
+    case.read(cycle + 120, m.SLOPE_EL)
+    case.read(quiet(records, 10), m.SLOPE_EL)
     cycle = quiet(records, 11)
     case.reads(cycle, [m.STATUS, m.ECC_UNCORRECTABLE])
     case.write(cycle + 150, m.SLOPE_EL, -0x01000)

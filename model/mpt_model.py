@@ -232,6 +232,16 @@ def encode(data, data_bits):
     return code
 
 
+def code_data(code, data_bits):
+    data = 0
+    index = 0
+    for position in range(1, code_length(data_bits)):
+        if position & (position - 1):
+            data |= (code >> position & 1) << index
+            index += 1
+    return data
+
+
 def decode(code, data_bits):
     """Return (data, status) with status 'clean', 'single' or 'double'."""
     length = code_length(data_bits)
@@ -248,13 +258,7 @@ def decode(code, data_bits):
         status = "single"
     elif syndrome:
         return None, "double"
-    data = 0
-    index = 0
-    for position in range(1, length):
-        if position & (position - 1):
-            data |= (code >> position & 1) << index
-            index += 1
-    return data, status
+    return code_data(code, data_bits), status
 
 
 # OPERATIONS
@@ -408,6 +412,17 @@ class Block:
             return None
         return to_signed(data, WORD_BITS[word])
 
+    # Software gets the stored data bits of a word with a double error, uncorrected.
+    def _software_read_word(self, word):
+        code = self.words[word][0]
+        bits = WORD_BITS[word]
+        value = self._read_word(word)
+        if value is not None:
+            return value
+        if decode(code, bits)[1] != "double":
+            raise ModelError(f"cycle {self.cycle}: read of bad word {word} without a double error")
+        return to_signed(code_data(code, bits), bits)
+
     def _peek_word(self, word):
         data, _ = decode(self.words[word][0], WORD_BITS[word])
         return None if data is None else to_signed(data, WORD_BITS[word])
@@ -483,10 +498,7 @@ class Block:
         if address == POWER_MIN:
             return self.power_min
         if address in WORD_ADDRESS:
-            value = self._read_word(WORD_ADDRESS[address])
-            if value is None:
-                raise ModelError(f"cycle {self.cycle}: read of {address:#x} while the word is uncorrectable")
-            return to_unsigned(value, 32)
+            return to_unsigned(self._software_read_word(WORD_ADDRESS[address]), 32)
         if address in (ERROR_AZ, ERROR_EL):
             return to_unsigned(self.error[address == ERROR_EL], 32)
         if address in COUNTERS:

@@ -36,6 +36,40 @@ def test_secded_single_and_double(bits):
                 assert m.decode(code ^ 1 << first ^ 1 << second, bits)[1] == "double"
 
 
+def double_error(word, bit_a, bit_b):
+    return word << 16 | bit_a | bit_b << 8 | 3 << 20
+
+
+@pytest.mark.parametrize("address, word, value, flips, expected", [
+    (m.INTEG_EL, 1, -2000, (0, 38), 0x7FFFF830),
+    (m.INTEG_AZ, 0, 1000, (1, 30), 0x010003E8),
+    (m.SLOPE_EL, 3, -0x02345, (25, 0), 0x0007DCBB),
+    (m.SLOPE_AZ, 2, 0x12345, (9, 25), 0xFFF92355),
+])
+def test_read_of_double_error_returns_stored_data_bits(address, word, value, flips, expected):
+    block = m.Block()
+    block._register_write(address, value)
+    block._register_write(m.ECC_INJECT, double_error(word, *flips))
+
+    # The first read finds the error, marks the word and counts it
+    assert block._register_read(address) == expected
+    assert block._register_read(m.ECC_UNCORRECTABLE) == 1
+    assert block._register_read(m.ECC_CORRECTED) == 0
+    assert block._register_read(m.STATUS) == 0x108 | 1 << (4 + word)
+
+    # Read again once bad, and after the scrub has passed it
+    assert block._register_read(address) == expected
+    block._scrub()
+    assert block._read_word(word) is None
+    assert block._register_read(address) == expected
+    assert block._register_read(m.ECC_UNCORRECTABLE) == 1
+
+    # A rewrite clears the mark
+    block._register_write(address, value)
+    assert block._register_read(address) == m.to_unsigned(value, 32)
+    assert block._register_read(m.STATUS) == 0x108
+
+
 # INTERPOLATOR COEFFICIENTS
 @pytest.mark.parametrize("taps", range(2, 7))
 def test_lagrange_weights_sum_to_one(taps):

@@ -1200,6 +1200,7 @@ module calpe_mpt_tb;
     logic [31:0] uncorrectable;
     logic [31:0] integ;
     logic [31:0] slope;
+    logic [19:0] stored;
 
     write_reg(REG_IRQ_ENABLE, 32'h0, "irq");
     write_reg(REG_STATUS, 32'h0000_000F, "irq");
@@ -1230,15 +1231,17 @@ module calpe_mpt_tb;
     wait_irq(1'b0, "irq after STATUS write-1-to-clear");
     check_reg(REG_STATUS, 32'h0, 32'h0000_00FF, "irq: STATUS after clear");
 
-    // Double error: bad flag, counted once across a scrub, cleared by a rewrite
+    // Double error: read uncorrected, bad flag, counted once across a scrub, cleared by a rewrite.
+    // Codeword bit 2 is a check bit and bit 11 carries data bit 6.
     read_reg(REG_ECC_UNCORRECTABLE, uncorrectable, "irq");
     read_reg(REG_SLOPE_EL, slope, "irq");
+    stored = slope[19:0] ^ 20'h0_0040;
     write_reg(REG_ECC_INJECT, inject_code(3, 2, 11), "irq");
-    read_reg(REG_SLOPE_EL, integ, "irq");
+    check_reg(REG_SLOPE_EL, {{12{stored[19]}}, stored}, '1, "irq: double error read uncorrected");
     check_reg(REG_STATUS, 32'h0000_0088, 32'h0000_00FF, "irq: double error in theta_el");
     wait_irq(1'b1, "irq after a double error");
     idle_clk_cycles(1200);
-    read_reg(REG_SLOPE_EL, integ, "irq");
+    check_reg(REG_SLOPE_EL, {{12{stored[19]}}, stored}, '1, "irq: bad word read uncorrected");
     check_reg(REG_ECC_UNCORRECTABLE, uncorrectable + 32'd1, 32'h0000_FFFF, "irq: double error counted once");
     write_reg(REG_SLOPE_EL, slope, "irq");
     check_reg(REG_STATUS, 32'h0000_0008, 32'h0000_00FF, "irq: rewrite clears the bad flag");
