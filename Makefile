@@ -61,7 +61,7 @@ inputs_synth := flow/setup.tcl flow/synth.tcl design.json $(RTL_FILES)
 inputs_floorplan := flow/setup.tcl flow/floorplan.tcl
 inputs_pdn := flow/setup.tcl flow/pdn.tcl
 inputs_place := flow/setup.tcl flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl constraints/func.sdc
-inputs_cts := flow/setup.tcl flow/cts.tcl constraints/func.sdc
+inputs_cts := flow/setup.tcl flow/cts.tcl flow/clock_balance.tcl constraints/func.sdc
 inputs_route := flow/setup.tcl flow/route.tcl constraints/func.sdc
 inputs_eco := flow/setup.tcl flow/eco.tcl constraints/func.sdc
 inputs_final := flow/setup.tcl flow/final.tcl constraints/func.sdc
@@ -131,9 +131,10 @@ final: $(BUILD)/final.gds
 # What sign-off does not measure, on the final database and netlist. Each
 # script writes its figures into build/calpe_mpt/checks/ and fails on a miss.
 CHECKS := $(BUILD)/checks
-checks: $(BUILD)/final.gds
+checks: $(BUILD)/final.gds $(BUILD)/views/calpe_mpt_fast.lib
 	mkdir -p $(CHECKS)
 	status=0; \
+	checks/lef_abstract.tcl $(BUILD)/views/calpe_mpt.lef $(BUILD)/final.odb $(CHECKS)/lef_abstract.txt || status=1; \
 	checks/floorplan.tcl --stitched $(BUILD)/final.odb $(CHECKS)/floorplan.txt || status=1; \
 	SCAN_DB=$(BUILD)/final.odb checks/scan_shift.sh || status=1; \
 	checks/reset_x.sh $(CHECKS)/reset_x.txt || status=1; \
@@ -144,13 +145,24 @@ checks: $(BUILD)/final.gds
 # SIGN-OFF
 # The whole flow from a clean checkout, then every check of the sign-off
 # command and the project's own scripts.
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds $(BUILD)/views/calpe_mpt_fast.lib
 	signoff run $(CONFIG) ; status=$$?; $(MAKE) checks || status=1; exit $$status
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in build/calpe_mpt/views.
-$(BUILD)/views/calpe_mpt_fast.lib: $(BUILD)/final.gds flow/views.tcl
-	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(BUILD)/logs/7_views_slow.log 2>&1
-	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(BUILD)/logs/7_views_fast.log 2>&1
+# GDS, abstract LEF, Liberty at SS and FF, netlists with and without
+# supplies, SPEF and both SDC files in build/calpe_mpt/views, from the final
+# database. Each corner's timing model is written in a session of its own.
+# A session that fails removes its model, so that make runs it again.
+VIEWS := $(BUILD)/views
+$(VIEWS)/calpe_mpt_slow.lib: $(BUILD)/final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(BUILD)/logs
+	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(BUILD)/logs/7_views_slow.log 2>&1 || { rm -f $@; exit 1; }
 
-views: $(BUILD)/views/calpe_mpt_fast.lib
+$(VIEWS)/calpe_mpt_fast.lib: $(VIEWS)/calpe_mpt_slow.lib
+	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(BUILD)/logs/7_views_fast.log 2>&1 || { rm -f $@; exit 1; }
+
+views: $(VIEWS)/calpe_mpt_fast.lib
+
+.PHONY: views-check
+views-check: $(VIEWS)/calpe_mpt_slow.lib
+	checks/lef_abstract.tcl $(VIEWS)/calpe_mpt.lef $(BUILD)/final.odb $(BUILD)/checks/lef_abstract.txt
