@@ -1,0 +1,361 @@
+Calpe-MPT integration notes
+===========================
+
+Calpe-MPT is hardened as one flat ASAP7 macro, ``calpe_mpt``, of 231.606 x 146.070 um with eight SRAMs inside, 295 signal pins on M4 and M5 and its supply pins on M9. The SoC places two copies, one per tracked beam. The ports and registers are specified in the Calpe-MPT interface note and the function in the Calpe-MPT plan. Figures here come from the full sign-off run R11 unless another run is named, and those that rest on the SRAMs' typical-only views are estimates.
+
+Two copies
+----------
+
+Both copies take the same four FFT streams. Everything else is their own: each has its own AHB window with ``hsel``, its own ``irq``, its own sum-beam output and its own steering bus. The streams carry no back-pressure, so a copy never stalls them and the FFT engines need not know how many copies listen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Between the copies
+     - Note
+   * - ``fft0_*`` to ``fft3_*``
+     - shared nets
+     - each copy must see the 376 ps input budget at its own pins, so the fanout to the second copy comes out of the SoC's part
+   * - ``clk``, ``hclk``
+     - shared or separate
+     - no phase relation between the copies is needed
+   * - ``rst_n``, ``hresetn``
+     - separate for a reset of one copy alone
+     - may be shared where the copies always reset together
+   * - ``hsel``, ``hrdata``, ``hreadyout``, ``hresp``, ``irq``
+     - separate
+     - 4 KB window each (``haddr[11:0]``), the other AHB inputs may be shared
+   * - ``sum_*``, ``steer_*``
+     - separate
+     - the demodulator and the steering controller take one bus from each copy
+   * - ``scan_*``, ``test_mode``
+     - separate chains
+     - ``scan_en`` and ``test_mode`` may be shared
+
+Handover
+~~~~~~~~
+
+In a make-before-break handover, copy A tracks the old beam and copy B is brought onto the new one before A lets go. Every step is a 32-bit word write or read on B's window (registers in the interface note, section Register map):
+
+1. Write ``CONTROL`` = 1 (``enable`` high, ``loop_run`` low). B keeps receiving and playing symbols, and its loop holds, so nothing it computes can overwrite a state word.
+2. Write ``PRBS_SEED`` and ``PILOT_PHASE`` for the new beam's pilots, then ``LOOP_KP``, ``LOOP_KI`` and ``POWER_MIN``. ``PILOT_PHASE`` is an offset to B's own input phase, which software cannot read, so it is found as for a first acquisition. The write restarts the warm-up of eight symbols.
+3. Preload ``SLOPE_AZ`` and ``SLOPE_EL`` with the predicted pointing of the new beam, and ``INTEG_AZ`` and ``INTEG_EL`` with its predicted drift. With a zero error the loop adds round(v / 2^16) to θ in every update, so an integrator of 65,536·r makes the slope follow r steps per symbol once the loop runs. B's steering bus carries the preloaded slopes from its next played symbol, because every update reads both slopes for the bus even while the loop holds.
+4. Poll ``STATUS.warm_up`` until it is low, at least eight symbols (9,216 ``clk`` cycles, 8.7 us) after the last ``PILOT_PHASE`` write. ``ERROR_AZ``, ``ERROR_EL`` and ``LOW_POWER_COUNT`` are updated during the warm-up too, so software can judge from them whether B has found the new beam.
+5. Write ``CONTROL`` = 3. The loop closes from the next update on. An update already in flight takes ``loop_run`` in its cycle 8, so it may or may not be the first to run.
+6. Once B's errors have settled, the SoC moves the traffic to B's sum beam and steering bus, and writes ``CONTROL`` = 0 on A. A plays the symbol it has open, then stops its sum beam and steering pulses. Its steering bus keeps the last slopes.
+
+The preload in step 3 is safe against a loop update in flight as well: a software write between the update's read of a word and its write-back cancels that write-back (interface note, section Loop state words). Clearing ``enable`` on B for the preload would freeze its input phase while the new beam's pilots move on, which shifts the pilot alignment by the number of symbols missed, so we keep ``enable`` high.
+
+Reset of one copy
+~~~~~~~~~~~~~~~~~
+
+The copies share only input nets: the streams and, where the SoC chooses, the clocks and the AHB inputs other than ``hsel``. A reset of one copy alone therefore has no effect on the other. The copy in reset only loads the shared nets, as it does in operation. Its own outputs behave as the interface note gives for each reset alone: after ``rst_n`` its ``sum_valid`` and ``steer_valid`` stay low, ``steer_az`` and ``steer_el`` go to zero, its slave answers ERROR on its own window and its ``irq`` falls. The steering controller must therefore not take the bus of a copy in reset as a pointing.
+
+Placement
+---------
+
+The die is 231.606 x 146.070 um, long side east-west, with its origin at the lower left corner. The core is inset by 1.08 um on every side. The block may be placed in R0, MX, MY or R180 (both mirrors). A quarter turn would set the kept M7 columns across M7's vertical direction and put the M4 pins on the north and south edges, so R90 and R270 are not allowed.
+
+A mirrored copy keeps its pins on their layers but changes their edges and order in the SoC's frame. MY swaps west and east, so the FFT streams enter from the east and the north and south rows run from east to west. MX swaps north and south, so the clocks and AHB pins face south, and the west and east columns run from south to north (``fft3_*`` topmost). The SRAMs' own orientations are inside the block and change nothing at its pins. The plan's pin edges hold in the block's own frame.
+
+Signal pins are 0.24 um long and 0.024 um wide, on M4 on the west and east edges and on M5 on the north and south edges. In the block's frame their centres lie on the 0.048 um grid at 0.012 um, and M7 tracks are at 0.016 um plus multiples of 0.064 um from the west edge. In an MY copy the M5 pins and M7 tracks fall at 0.042 um and 0.038 um from the new west edge, and in an MX copy the M4 pins at 0.042 um from the new south edge. Each copy is placed so that these fall on the SoC's tracks.
+
+Pins
+~~~~
+
+Positions are pin centres in the block's frame (R0), from the first pin of a row to its last.
+
+.. list-table:: West edge, M4, north to south
+   :header-rows: 1
+
+   * - Pins
+     - y (um)
+   * - ``fft0_data[0]`` to ``fft0_data[23]``, ``fft0_last``, ``fft0_first``, ``fft0_valid``
+     - 144.300 to 109.692
+   * - ``fft1_data[0]`` to ``fft1_data[23]``, ``fft1_last``, ``fft1_first``, ``fft1_valid``
+     - 108.348 to 73.692
+   * - ``fft2_data[0]`` to ``fft2_data[23]``, ``fft2_last``, ``fft2_first``, ``fft2_valid``
+     - 72.348 to 37.740
+   * - ``fft3_data[0]`` to ``fft3_data[23]``, ``fft3_last``, ``fft3_first``, ``fft3_valid``
+     - 36.396 to 1.740
+
+.. list-table:: East edge, M4, north to south
+   :header-rows: 1
+
+   * - Pins
+     - y (um)
+   * - ``sum_data[0]`` to ``sum_data[31]``, ``sum_last``, ``sum_first``, ``sum_valid``
+     - 143.964 to 74.076
+   * - ``steer_el[0]`` to ``steer_el[19]``
+     - 72.156 to 38.796
+   * - ``steer_az[0]`` to ``steer_az[19]``, ``steer_valid``
+     - 37.068 to 1.980
+
+.. list-table:: North edge, M5, west to east
+   :header-rows: 1
+
+   * - Pins
+     - x (um)
+   * - ``rst_n``, ``clk``
+     - 115.548, 116.076
+   * - ``hclk``, ``hresetn``, ``hsel``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``
+     - 128.748 to 137.868
+   * - ``haddr[11]`` to ``haddr[0]``
+     - 139.020 to 151.500
+   * - ``hwdata[31]`` to ``hwdata[0]``, ``hready``
+     - 152.652 to 189.084
+   * - ``hrdata[31]`` to ``hrdata[0]``, ``hreadyout``, ``hresp``, ``irq``
+     - 190.236 to 228.972
+
+.. list-table:: South edge, M5, west to east
+   :header-rows: 1
+
+   * - Pins
+     - x (um)
+   * - ``scan_en``, ``test_mode``
+     - 130.428, 130.908
+   * - ``scan_in[0]`` to ``scan_in[8]``
+     - 131.436 to 135.420
+   * - ``scan_out[0]`` to ``scan_out[8]``
+     - 135.948 to 139.932
+
+The AHB buses run from the highest bit at the west end, the others from bit 0 at the north or west end. The positions are those of the R11 database, placed by the floorplan script.
+
+Keep-outs and routes across the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block needs no keep-out outside its outline. Inside, it keeps its own 2 um halo around each SRAM. The abstract obstructs M1 to M6 and M8 over the whole block, M7 wherever the block has metal and M9 outside the supply pins, so the SoC can route across the block only on M7, in the kept tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Layer and direction
+     - M7, vertical, from the south edge to the north edge
+   * - Track pitch and first track
+     - 0.064 um, x = 0.016 um (3,619 tracks)
+   * - Kept tracks
+     - 150k + 50 to 150k + 99 for k = 0 to 23, and 3,606 to 3,612
+   * - Columns
+     - 24 columns of 50 tracks, 3.2 um wide and 9.6 um apart, the first from x = 3.184 to 6.384 um, and a last column of 7 tracks from x = 230.768 to 231.216 um
+   * - Count
+     - 1,207 of 3,619 tracks (33.4%)
+
+The columns come from flow/floorplan.tcl and its report for R11, and the floorplan check found no signal or supply shape in them on the routed R11 design. In an MY copy the columns move to x' = 231.606 um − x. Above M7 the block's M8 and M9 carry its supply straps, so nothing crosses the block there.
+
+Power
+-----
+
+VDD and VSS are pins on the M9 straps: 44 straps of each net, vertical, 1.6 um wide and from y = 1.071 to 144.999 um, every 5.2 um per net, with VDD centred at x = 1.88 + 5.2k um and VSS at x = 4.48 + 5.2k um. M8 straps of the same width and pitch run east-west beneath them. The SoC connects its grid to these straps from above.
+
+The IR-drop figure assumes the supply fed at bumps of 16 um on a 50 um square array for each rail, 12 bumps per rail over the block, with the VSS array shifted by half a pitch in both directions. In the block's frame the VDD bumps are centred at x = 53.3 + 50i and y = 10.5 + 50j um (i = 0 to 3, j = 0 to 2), and the VSS bumps at x = 28.3 + 50i and y = 35.5 + 50j um. Each bump feeds the crossings of its net's M8 and M9 straps beneath it, which makes 99 VDD and 80 VSS feed points (listed in the sign-off configuration, section POWER).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's static drop (R11)
+     - Worst point (um)
+     - Left for the SoC of the specification's 2%
+   * - VDD
+     - 1.25% (8.75 mV of 0.70 V)
+     - (6.9, 35.4), in the FFT port strip
+     - 0.75% (5.25 mV)
+   * - VSS
+     - 0.77% (5.4 mV)
+     - (6.7, 89.6)
+     - 1.23% (8.6 mV)
+
+The drop of the SoC's grid up to the feed points and the block's own drop add, so the SoC must hold its part within the last column. The block's figure is static, at the typical corner, with the workload's activity and the specification's SRAM figures (2.5 mW per symbol memory, 1.5 mW per estimate memory), and it is an estimate. It holds only for bumps at these positions. A copy that sits at another phase of the SoC's bump array, or a mirrored one (in MY the VDD bump columns land on the VSS positions), needs the drop computed again with the SoC's bump positions as the feed points. The block draws 66.6 mW in the workload (plan, section Power).
+
+Clocks and resets
+-----------------
+
+``clk`` (941.176 ps) and ``hclk`` (2.5 ns) are asynchronous to each other, and there is no generated or divided clock. Every crossing between them is inside the block and ends on a two-flop synchronizer or on data held and qualified by one, so the SoC needs no timing between the two clocks at the block's pins.
+
+Insertion delay is the arrival at the register clock pins, midway between early and late, in functional mode on extracted wires. It includes the SDC's driving cell at the clock pin, about 49 ps of the SS figure and 26 ps of the FF figure for ``clk``, and 21 and 11 ps for ``hclk``.
+
+.. list-table:: Insertion delay, R11 (to be replaced by the final run's figures)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+   * - ``clk``
+     - SS
+     - 6,922
+     - 233.0
+     - 257.5
+     - 307.2
+   * - ``clk``
+     - FF
+     - 6,922
+     - 134.6
+     - 150.1
+     - 176.8
+   * - ``hclk``
+     - SS
+     - 100
+     - 78.8
+     - 81.9
+     - 84.7
+   * - ``hclk``
+     - FF
+     - 100
+     - 43.9
+     - 46.6
+     - 49.1
+
+The block was timed with the specification's uncertainties (setup 28 ps on ``clk`` and 75 ps on ``hclk``, hold 8 ps on both), 5% derate on every cell and wire, and 10% on the SRAMs' own delays. The Liberty models carry the insertion delay in their arcs, so the SoC times the copies with its own uncertainties on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion
+     - Release
+     - Alone
+   * - ``rst_n``
+     - asynchronous, any length down to one ``clk`` cycle
+     - at any time, through a two-flop synchronizer in ``clk`` (bounded by one compute period, no hold check)
+     - resets the compute domain. The estimate memories are cleared in 256 cycles after the release, and the streams are taken again from the next first bin after that. The slave answers ERROR from 1 to 2 ``hclk`` cycles after the assertion until 3 to 4 cycles after the release.
+   * - ``hresetn``
+     - synchronous to ``hclk``
+     - synchronous to ``hclk``, timed as an AHB input (1.25 ns)
+     - resets the slave and the fabric half of the bridge. The compute domain runs on. An access in the first cycle after the release is taken.
+
+The two resets may overlap or be asserted together. In ``test_mode`` the reset synchronizer is bypassed, so ``rst_n`` reaches the compute registers directly.
+
+Port budgets
+------------
+
+The block was signed off against these budgets, the specification's and, for the scan pins and ``rst_n``, the project's own. Each is counted from the mean arrival of its clock at the block's registers, with a ``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every output. The SoC's path to or from each pin must fit in the budget at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget outside the block, max / min
+   * - FFT streams
+     - ``fft*_valid``, ``fft*_first``, ``fft*_last``, ``fft*_data``
+     - ``clk``
+     - input 376 ps / 0
+   * - Sum beam
+     - ``sum_*``
+     - ``clk``
+     - output 423 ps / 0
+   * - Steering
+     - ``steer_*``
+     - ``clk``
+     - output 518 ps / 0
+   * - AHB inputs
+     - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
+     - ``hclk``
+     - input 1.25 ns / 0
+   * - AHB outputs
+     - ``hrdata``, ``hreadyout``, ``hresp``, ``irq``
+     - ``hclk``
+     - output 1.25 ns / 0
+   * - Scan, functional mode
+     - ``scan_in``, ``scan_out``
+     - ``clk`` (chain 8: ``hclk``)
+     - 470 ps / 0
+   * - Scan, shift mode
+     - ``scan_in``, ``scan_out``
+     - ``clk`` (chain 8: ``hclk``)
+     - 2.5 ns / 0
+   * - Compute reset
+     - ``rst_n``
+     - none
+     - arrives within one compute period (941 ps), no hold check
+
+The minimum budgets of zero leave hold margin at the pins, which the SoC may use. At FF, the worst corner for hold, R11 gives these hold slacks against a minimum delay of zero:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Hold slack at FF (ps)
+   * - ``hwdata``, ``haddr``, ``hwrite``
+     - 20.7
+   * - ``scan_in``
+     - 21.7
+   * - ``hresetn``
+     - 27.6
+   * - ``fft*``
+     - 29.3
+   * - ``sum_*``
+     - 52.5
+   * - ``hrdata``
+     - 56.1
+   * - ``steer_*``
+     - 68.4
+   * - ``irq``, ``hresp``, ``hreadyout``
+     - 72.5 or more
+
+An AHB input may therefore change up to 20.7 ps and an FFT input up to 29.3 ps before the mean clock arrival, and the SoC's capture of the sum beam may need up to 52.5 ps of hold after it.
+
+Scan
+----
+
+The block has full scan in nine chains. ``scan_en`` high shifts the chains, and ``test_mode`` high bypasses the reset synchronizer and is held with ``scan_en`` during shift. The clock gates take ``scan_en`` as their test enable, so they are open in shift. Shift runs at 100 MHz on both clocks, each from its own tester channel, and no chain crosses between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 7
+     - ``clk``
+     - 865 each
+   * - 8
+     - ``hclk``
+     - 98
+
+The chains hold 7,018 scan flops. The four flops of the two reset synchronizers (compute reset and compute-in-reset flag) have an asynchronous reset and no scan twin, and are left out. The order of every chain is written by the placement stage to ``build/calpe_mpt/scan_chains.txt``, and a shift simulation through all nine chains passes on R11 (checks/scan_shift.sh). Only functional and shift mode are signed off, so capture with ``test_mode`` high is not timed as a mode of its own.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the final database into ``build/calpe_mpt/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made from
+   * - GDS
+     - ``calpe_mpt.gds``
+     - the final DEF with the kit's cell layouts (flow/gds.sh). The SRAM cells are empty, since the kit gives them as abstracts only.
+   * - Abstract
+     - ``calpe_mpt.lef``
+     - the final database: pins, supply pins, and the obstructions given in section Keep-outs
+   * - Liberty, SS
+     - ``calpe_mpt_slow.lib``
+     - a session of its own with the SS cell Liberty, the functional SDC without its driving cells, and the SPEF below
+   * - Liberty, FF
+     - ``calpe_mpt_fast.lib``
+     - as the SS model, with the FF cell Liberty
+   * - Netlist
+     - ``calpe_mpt.v``
+     - the final stage, without supply connections
+   * - Netlist with supplies
+     - ``calpe_mpt_pg.v``
+     - the final stage, with VDD and VSS on every cell
+   * - Parasitics
+     - ``calpe_mpt.spef``
+     - the final stage's extraction with the kit's rules
+   * - Constraints
+     - ``calpe_mpt_func.sdc``, ``calpe_mpt_shift.sdc``
+     - copies of the constraints of both modes
+
+The kit's extraction rules have a single RC corner, so both Liberty models and sign-off at every corner use the same SPEF and differ only in their cells. The SRAMs have one typical view each, which both models use under its 10% derate. Every arc that passes through an SRAM in the Liberty models, the SRAMs' power, and the IR drop therefore rest on typical-only data and are estimates. The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival, so they run only where that command is installed, and elsewhere the budgets above stand in for them. ``make views`` had not been run on the R11 database when these figures were taken.
