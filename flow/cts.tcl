@@ -17,29 +17,14 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
+# One tree for registers and clock gates alike. The builder's own balancing
+# of gates against registers (insertion delay and delay buffers) misjudged
+# the gated branches by up to 90 ps here, so it is off, and the gates are
+# balanced after the tree from measured arrivals (flow/clock_balance.tcl).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -dont_use_dummy_load -repair_clock_nets
-
-# DELAY BUFFERS
-# The builder counts the clock gates as macro sinks and delays the ungated
-# register tree to match its estimate of the gated branches. Built, the gated
-# branches come out about 90 ps earlier than that, so the delay buffers ahead
-# of each register tree's root are taken out again.
-set delay_buffers {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_regs_* [$inst getName]]} continue
-  set net [[$inst findITerm A] getNet]
-  while {[set driver [$net getFirstOutput]] ne "NULL"} {
-    set upstream [$driver getInst]
-    if {![string match delaybuf_* [$upstream getName]]} break
-    lappend delay_buffers [$upstream getName]
-    set net [[$upstream findITerm A] getNet]
-  }
-}
-puts "removing [llength $delay_buffers] delay buffers: $delay_buffers"
-if {[llength $delay_buffers]} { remove_buffers {*}$delay_buffers }
+  -no_insertion_delay -dont_use_dummy_load -repair_clock_nets
 
 # SRAMs ON REGISTER LEAVES
 # Each SRAM gets a clock buffer of its own beside its clock pin, driven from
@@ -115,6 +100,12 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_timing $flow_sdc
 estimate_parasitics -placement
+detailed_placement
+
+# GATED BRANCHES
+source flow/clock_balance.tcl
+set db [ord::get_db]
+balance_clock_gates [[$block findBTerm clk] getNet] [$db findMaster BUFx4_ASAP7_75t_L] [$db findMaster BUFx2_ASAP7_75t_L]
 detailed_placement
 estimate_parasitics -placement
 report_stage 4_cts_before_repair

@@ -22,10 +22,15 @@ report_stage 5_global_before_repair
 # Extracted wires read slews up to 18% above the global-route estimate on
 # long nets of the playback logic, so slew and capacitance keep 25% in hand.
 repair_design -slew_margin 25 -cap_margin 25
-repair_timing -setup -setup_margin 0 -repair_tns 100
-# The global-route estimate read hold about 14 ps better than the extracted
-# wires on scan inputs and SRAM addresses, so hold gets a 20 ps margin here.
-repair_timing -hold -hold_margin 20
+# With the kit's wire RC this estimate read setup 30 ps worse than the
+# extracted wires (run R11). The fitted RC brings the two together, and 5 ps
+# are kept so that the extracted design needs no repair after routing.
+repair_timing -setup -setup_margin 5 -repair_tns 100
+# With the wire RC fitted to the extraction (flow/setup.tcl), hold on the
+# extracted wires of run R11 came out at most 9.8 ps below this estimate on
+# any endpoint (scan inputs, data inputs and SRAM inputs alike). The margin
+# covers that and the 6 ps that hold inside the block loses at the top.
+repair_timing -hold -hold_margin 16
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_incremental.rpt

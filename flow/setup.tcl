@@ -85,7 +85,20 @@ proc read_timing {sdc} {
   # The kit gives M8 and M9 no resistance, which stops the grid analysis.
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
-  # Clock nets are estimated on M5 rather than the kit's average of all layers.
+  # Wire RC fitted to the extraction of a routed build of this block
+  # (flow/rc_fit.py on run R11). The kit's values read
+  # 5 to 25% more capacitance on every layer and half as much again
+  # resistance on M2, so the global-route estimate put clock and data later
+  # than the extracted wires did, by different amounts. M7 carries too
+  # little signal wire here to fit and keeps the kit's values.
+  set_layer_rc -layer M2 -resistance 2.98e-2 -capacitance 0.175
+  set_layer_rc -layer M3 -resistance 3.13e-2 -capacitance 0.139
+  set_layer_rc -layer M4 -resistance 1.80e-2 -capacitance 0.165
+  set_layer_rc -layer M5 -resistance 1.87e-2 -capacitance 0.139
+  set_layer_rc -layer M6 -resistance 1.13e-2 -capacitance 0.133
+  # Placement estimates per unit of Steiner length, vias included for
+  # signals. Clock nets are estimated as M5, where their trunks run.
+  set_wire_rc -signal -resistance 4.24e-2 -capacitance 0.153
   set_wire_rc -clock -layer M5
   set_dont_use [get_lib_cells $dont_use]
 }
