@@ -145,8 +145,11 @@ checks: $(BUILD)/final.gds $(BUILD)/views/calpe_mpt_fast.lib
 # SIGN-OFF
 # The whole flow from a clean checkout, then every check of the sign-off
 # command and the project's own scripts.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# figures, and --release applies the release bars.
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.gds $(BUILD)/views/calpe_mpt_fast.lib
-	signoff run $(CONFIG) ; status=$$?; $(MAKE) checks || status=1; exit $$status
+	signoff run $(CONFIG) $(SIGNOFF_ARGS); status=$$?; $(MAKE) checks || status=1; exit $$status
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty at SS and FF, netlists with and without
