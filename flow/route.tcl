@@ -17,8 +17,11 @@ global_route -congestion_report_file $report_dir/5_congestion.rpt -verbose
 write_db $build_dir/5_1_global.odb
 
 # REPAIR ON GLOBAL WIRES
+# The router keeps track of what the repair changes from the start of the
+# incremental mode, and routes those nets again at its end.
 estimate_parasitics -global_routing
 report_stage 5_global_before_repair
+global_route -start_incremental
 # Extracted wires read slews up to 18% above the global-route estimate on
 # long nets of the playback logic, so slew and capacitance keep 25% in hand.
 repair_design -slew_margin 25 -cap_margin 25
@@ -31,9 +34,19 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 # any endpoint (scan inputs, data inputs and SRAM inputs alike). The margin
 # covers that and the 6 ps that hold inside the block loses at the top.
 repair_timing -hold -hold_margin 16
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_incremental.rpt
+
+# REPAIR ON THE NEW GUIDES
+# Legalizing about 2,000 hold buffers and routing their nets again took the
+# worst hold slack from 16.0 to 4.5 ps (R16), so both are repaired once more.
+estimate_parasitics -global_routing
+report_stage 5_global_first_repair
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 16
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_congestion_incremental_second.rpt
 estimate_parasitics -global_routing
 report_stage 5_global
 
