@@ -73,17 +73,15 @@ proc add_via_pads {via placed_x placed_y} {
 }
 
 # M7 signal wires
-# The path iterator skips the router's patches (RECT in the DEF), so a
-# patch on M7 stops the script rather than go missing from the abstract.
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
 set decoder [odb::dbWireDecoder]
+set patches 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  set count [llength $m7_boxes]
   $paths begin $wire
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $shape]} {
@@ -96,14 +94,40 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {[llength $m7_boxes] == $count} continue
   $decoder begin $wire
   while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $odb::dbWireDecoder_RECT && [$decoder getLayer] eq $m7} {
-      error "net [$net getName] has a router patch on M7, which this abstract can't place"
-    }
+    if {$opcode == $odb::dbWireDecoder_RECT && [$decoder getLayer] eq $m7} { incr patches }
   }
 }
+
+# M7 router patches
+# The path iterator skips the router's patches, and the wire decoder gives
+# their offsets only through pointers, so they are read from the final DEF,
+# where each is a RECT relative to the point written before it. Their count
+# must match the decoder's.
+set def [open $build_dir/final.def]
+set scale 1.0
+set in_nets 0
+set found 0
+while {[gets $def line] >= 0} {
+  if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+    set scale [expr {double([$block getDbUnitsPerMicron]) / $units}]
+  }
+  if {[regexp {^NETS } $line]} { set in_nets 1 }
+  if {!$in_nets} continue
+  if {[regexp {^END NETS} $line]} break
+  if {[regexp {M7 \( (-?\d+) (-?\d+)[^)]*\) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> x y x1 y1 x2 y2]} {
+    lappend m7_boxes [lmap value [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]] {
+      expr {round($value * $scale)}
+    }]
+    incr found
+  }
+}
+close $def
+if {$found != $patches} {
+  error "the final DEF gives $found router patches on M7 where the database has $patches"
+}
+puts "views: $patches router patches on M7"
 
 # M7 supply shapes, via pads of the grid's stacks included
 foreach net [$block getNets] {
