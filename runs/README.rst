@@ -126,5 +126,35 @@ Each run that decided something has a record beside this table. Slacks are in ps
      - 0
      - 79,426
      - 9,936
+   * - R12 clock tree trials
+     - 559f50d
+     - clock tree, on the R11 placement
+     - +1.2 to +1.5
+     - 0
+     - +8.2 to +8.5
+     -
+     -
+     - 73,345 to 74,150
+     - 9,495 to 9,510
+   * - R13 wire RC against extraction
+     - 559f50d
+     - timing of the R11 database only
+     -
+     -
+     - +7.4 (extracted), +13.3 (estimate)
+     -
+     -
+     -
+     -
+   * - R15 clean make signoff, R11's flow
+     - affab9a
+     - sign-off: SIGNOFF PASS
+     - +12.4
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 79,426
+     - 9,936
 
 Records: r01_taps.rst (R01), r02_place_noscan.rst (R02), r03_cts_delay_buffers.rst (R03), r04_sram_pin_access.rst (R04 and R07), r08_first_route.rst (R08), r09_first_signoff.rst (R09), r10_second_signoff.rst (R10), r11_signoff_pass.rst (R11). The figures of R09 to R11 are sign-off's own; signoff.csv holds R11's, which the record check compares.
