@@ -159,3 +159,18 @@ reason = "scan flops replace the plain ones before placement and the chains are 
 module = "mpt_playback"
 text = ["if (position < 10'sd0) begin"]
 reason = "at TAPS = 2 a symbol's first estimate position is -MIDDLE = 0 and only counts up, so no input makes it negative; the lower clamp serves TAPS of 3 to 6"
+
+# HAND-OFF VIEWS
+# Committed from the release run (make views); each run compares them with
+# the ones it has just built.
+[[rebuilt]]
+committed = "views/calpe_mpt.lef"
+built = "build/calpe_mpt/views/calpe_mpt.lef"
+
+[[rebuilt]]
+committed = "views/calpe_mpt_slow.lib"
+built = "build/calpe_mpt/views/calpe_mpt_slow.lib"
+
+[[rebuilt]]
+committed = "views/calpe_mpt_fast.lib"
+built = "build/calpe_mpt/views/calpe_mpt_fast.lib"
