@@ -276,7 +276,7 @@ We build at ``TAPS`` = 2, the size nearest the planned 50,000 cells. The first e
 
 The outline is fixed at RTL freeze from the scan-replaced netlist and the SRAMs at 52% starting utilization, 1.6 to 1 with the long side east-west. At the freeze (commit d551ef8) the scan-replaced cells take 8,742 um² and the SRAMs 8,427 um², which gives a core of 229.446 x 143.910 um (33,020 um²) inside a die of 231.606 x 146.070 um (33,831 um²). The core is 1.59 to 1, since its height is rounded up to whole rows. The block has one level, so its own timing is its flat timing.
 
-The planned 50,000 cells was an estimate. The frozen netlist has 66,346 cells besides the eight SRAMs, of which 63,865 are logic cells as sign-off counts them (buffers and ties aside), 7,022 of them flops and 23 clock gates. From the freeze on, this is the planned size, and the placed design has 79,426 cells (R11), below the specification's ceiling of 100,000.
+The planned 50,000 cells was an estimate. The frozen netlist has 66,346 cells besides the eight SRAMs, of which 63,865 are logic cells as sign-off counts them (buffers and ties aside), 7,022 of them flops and 23 clock gates. From the freeze on, this is the planned size, and the placed design has 76,045 cells (R17), below the specification's ceiling of 100,000.
 
 The flow synthesizes flat (flow/synth.tcl), so the frozen netlist's cells keep no unit name. A trial synthesis kept hierarchical (flow/unit_cells.tcl: the same RTL, libraries and mapping, with every instance a module of its own) gives the split by unit. Apart, each unit would be mapped by ABC for its own critical delay rather than the whole design's, which with the flow's ABC script unchanged gave 101,630 cells. The trial therefore maps every unit against the critical delay that ABC reached in the flat run (8,404 ps). It then gives 60,194 cells, 57,179 logic cells and 7,122 flops, against the frozen netlist's 66,346, 63,865 and 7,022. Its flops are 100 more, since flat synthesis can merge or remove registers across the units' ports and the trial can't. The table is thus a split of the design by unit, not a count of the frozen netlist.
 
@@ -366,53 +366,66 @@ The flow synthesizes flat (flow/synth.tcl), so the frozen netlist's cells keep n
 
 The four quadrant front ends take 20,293 cells (a third) and the arithmetic behind the playback, beamformer to loop filter, 36,885 (three fifths). The beamformer and the correlator come out at 17,050 and 9,781 cells, near the 15,000 and 8,000 that they gave when mapped alone.
 
-From synthesis to the placed design the count grows by 13,080 cells. A census of R11's databases after placement, clock tree, routing and the final stage, by master and instance name with taps and fillers left out, gives the steps:
+From synthesis to the placed design the count grows by 9,699 cells in R17. A census of R17's databases after placement, clock tree, routing and the final stage, by master and instance name with taps and fillers left out, gives the steps. R11, the first run to pass sign-off, is given beside it.
 
-.. list-table:: Growth from the frozen netlist to the placed design, R11
+.. list-table:: Growth from the frozen netlist to the placed design, R17 and R11
    :header-rows: 1
 
    * - Step
-     - Cells
-     - Stage
+     - R17
+     - Stage in R17
+     - R11
    * - frozen netlist
      - 66,346
      - synthesis
+     - 66,346
    * - synthesis buffers and ties removed
      - −2,481
      - placement
+     - −2,481
    * - scan replacement, 7,018 flops by scan flops
      - 0
      - placement
+     - 0
    * - tie cells, one beside each constant load
      - +538
      - placement
-   * - port buffers (171 inputs, 120 outputs, 9 scan outputs)
+     - +538
+   * - port buffers (171 input, 120 output and 9 scan-out buffers)
      - +300
      - placement
+     - +300
    * - repair buffers for slew, capacitance and wire length
+     - +4,057
+     - placement 4,048, routing 9 (10 added, 1 removed)
      - +4,618
-     - placement 4,605, routing 13
-   * - timing repair buffers (rebuffered, cloned and split nets)
+   * - timing repair buffers on rebuffered nets (in R11 also on cloned and split ones)
+     - +170
+     - placement 6, clock tree 49, routing 115
      - +199
-     - placement 16, clock tree 43, routing 140
    * - clock tree buffers, SRAM clock buffers included
-     - +536
+     - +748
      - clock tree
+     - +536
    * - hold buffers
+     - +6,367
+     - clock tree 4,237, routing 2,130
      - +9,370
-     - clock tree 4,949, routing 4,421
    * - placed design
-     - 79,426
+     - 76,045
      - final
+     - 79,426
 
-The synthesized logic itself is unchanged in count (63,865 cells, resized and swapped in Vt only). Scan replacement adds no cell but grows the cell area from 8,230 to 8,742 um². Hold buffers are the largest addition, 11.8% of the placed cells. Most of them lie on the scan paths between neighbouring flops, which hold repair sees because the flow leaves ``scan_en`` free (5,639 of the pins they drive are scan inputs), and the next group on SRAM write data (587 pins). The routing stage's hold repair on global-route wires, with its margin of 20 ps, added 4,421 of them in R11 (4,315 in R10, where 8 ps had cost 35).
+The synthesized logic itself is unchanged in count (63,865 cells, resized and swapped in Vt only). Scan replacement adds no cell but grows the cell area from 8,230 to 8,742 um². R17's clock tree has 237 buffers in the tree and 269 at its leaves, 8 for the SRAM clocks, 23 tap buffers that feed the clock gates from earlier tree nets, and 211 delay buffers that bring the gates and the early leaves to a common insertion (run R12). That is 212 more than R11's tree.
+
+Hold buffers are still the largest addition, 8.4% of the placed cells in R17 (6,367, against 9,370 in R11). Of them, 3,247 end on a scan input, directly or through further hold buffers, since hold repair sees the scan paths between neighbouring flops when the flow leaves ``scan_en`` free. The next group, 712, ends on SRAM write data. The routing stage repairs hold on global-route wires with a margin of 16 ps, which covers the worst difference of 9.8 ps between these wires and the extracted ones after the wire RC fit (run R13) and the 6 ps that hold loses at the top. Legalizing the buffers of a repair and routing their nets again costs part of that margin, so the stage repairs a second time on the new guides. In R17 the first round added 1,941 hold buffers, after which the worst hold came back from 16.0 to 4.5 ps, and the second round added 189. R11's single round, with a margin of 20 ps on the kit's wire RC, had added 4,421.
 
 Power
 -----
 
-The testbench's workload run, at full throughput, gives the activity. Sign-off computes each instance's power from it at the typical corner on extracted wires, and reports 66.6 mW for R11. By class of cell (checks/power_breakdown.py on the R11 sign-off folder, figures in mW):
+The testbench's workload run, at full throughput, gives the activity. Sign-off computes each instance's power from it at the typical corner on extracted wires, and reports 66.6 mW for R17, as for R11. By class of cell (checks/power_breakdown.py on the R17 sign-off folder, figures in mW):
 
-.. list-table:: Power in the workload, R11, typical corner
+.. list-table:: Power in the workload, R17, typical corner
    :header-rows: 1
 
    * - Class
@@ -422,29 +435,29 @@ The testbench's workload run, at full throughput, gives the activity. Sign-off c
      - Leakage
      - Total
    * - clock network (clock tree buffers, clock gates)
-     - 559
-     - 1.709
-     - 2.537
+     - 771
+     - 1.980
+     - 2.619
      - 0.002
-     - 4.248
+     - 4.601
    * - sequential (flops, their clock pins included)
      - 7,022
-     - 8.239
-     - 1.002
+     - 8.238
+     - 1.040
      - 0.019
-     - 9.260
+     - 9.296
    * - combinational logic and ties
      - 57,358
-     - 5.259
-     - 4.849
-     - 0.062
-     - 10.171
+     - 5.263
+     - 4.888
+     - 0.063
+     - 10.214
    * - buffers (hold, repair, port)
-     - 14,487
-     - 1.083
-     - 1.796
-     - 0.012
-     - 2.892
+     - 10,894
+     - 0.813
+     - 1.614
+     - 0.011
+     - 2.438
    * - SRAMs, from their Liberty
      - 8
      - 22.948
@@ -458,20 +471,20 @@ The testbench's workload run, at full throughput, gives the activity. Sign-off c
      - 
      - 16.000
    * - total
-     - 79,434
-     - 39.238
-     - 10.245
+     - 76,053
+     - 39.241
+     - 10.220
      - 1.127
-     - 66.610
+     - 66.589
 
-The clock network is taken as the clock tree's buffers and the clock gates. The per-instance figures give each flop one internal power, so the internal power of the flops' clock pins stays in the sequential row. The standard cells draw 26.6 mW and leak 0.1 mW of it.
+The clock network is taken as the clock tree's buffers and the clock gates. The per-instance figures give each flop one internal power, so the internal power of the flops' clock pins stays in the sequential row. The standard cells draw 26.5 mW and leak 0.1 mW of it. Against R11, the clock network draws 0.35 mW more with its 212 more buffers, and the other buffers 0.45 mW less with 3,593 fewer cells.
 
-The SRAMs take the other 40.0 mW. Their Liberty is typical-only and gives each macro about 2.9 mW of internal power whatever its size, and sign-off adds the specification's figures for analysis (4 x 2.5 + 4 x 1.5 = 16 mW) to it rather than in place of it. Both parts are estimates. With the specification's figures alone for the SRAMs the block would draw 42.6 mW. The activity comes from a simulation without cell delays, so glitch power is left out.
+The SRAMs take the other 40.0 mW. Their Liberty is typical-only and gives each macro about 2.9 mW of internal power whatever its size, and sign-off adds the specification's figures for analysis (4 x 2.5 + 4 x 1.5 = 16 mW) to it rather than in place of it. Both parts are estimates. With the specification's figures alone for the SRAMs the block would draw 42.5 mW. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Risks of the specification
 --------------------------
 
-The specification names four risks. Each is answered below by a measured figure, at SS with 5% OCV on extracted wires. Sign-off figures are those of R11. Where a path had to be traced further, a short OpenSTA session read the R11 database with sign-off's SS parasitics and the functional constraints, and reproduced sign-off's worst setup slack of +13.5 ps first.
+The specification names four risks. Each is answered below by a measured figure, at SS with 5% OCV on extracted wires. Sign-off figures are those of R17. Where a path had to be traced further, a short OpenSTA session read the R17 database with sign-off's SS parasitics and the functional constraints, and reproduced sign-off's worst setup slack of +13.4 ps first.
 
 .. list-table::
    :header-rows: 1
@@ -480,19 +493,19 @@ The specification names four risks. Each is answered below by a measured figure,
      - Figure
      - Source
    * - Correlation accumulators, one cycle at 1.0625 GHz
-     - worst path into the three 40-bit accumulators +156.4 ps, in the power accumulator's own add and saturate (bit 5 to bit 38, 718 ps from clock pin to D). From the term registers +221.4 ps.
-     - R11 sign-off timing, and the OpenSTA session for the term registers
+     - worst path into the three 40-bit accumulators +139.0 ps, in the power accumulator's own add and saturate (bit 6 to bit 38, 733 ps from clock pin to D). From the term registers +166.9 ps.
+     - R17 sign-off timing, and the OpenSTA session for the term registers
    * - Congestion at the centre with two thirds of M7
-     - global route without overflow on any layer, use M2 33.1%, M3 23.6%, M4 8.1%, M5 2.3%, M6 7.6%, M7 0.04%. Detailed route without violation. 99 um of signal wire on M7, none in the kept tracks.
-     - R11 route log, sign-off routing, floorplan check
+     - global route without overflow on any layer, use M2 33.0%, M3 23.3%, M4 7.9%, M5 2.3%, M6 7.8%, M7 0.13%. Detailed route without violation. 334 um of signal wire on M7, none in the kept tracks.
+     - R17 route log, sign-off routing, floorplan check
    * - Wire delay where the quadrant paths meet
-     - worst path from the playback registers into the beamformer's first stage (beams and summed weight) +31.3 ps, with 15.0 ps of wire in its 751 ps of data path. Worst inside the beamformer +18.4 ps, in the correlator +22.7 ps.
-     - OpenSTA session, R11 sign-off timing
+     - worst path from the playback registers into the beamformer's first stage (beams and summed weight) +17.1 ps, with 25.6 ps of wire in its 735 ps of data path. Worst inside the beamformer +13.7 ps, in the correlator +19.4 ps.
+     - OpenSTA session, R17 sign-off timing
    * - Eight SRAM read paths under the 35% SLVT cap
-     - worst path from any SRAM output +518.0 ps (q1 estimate memory to the pilot update's write data: 239.8 ps in the SRAM with its 10% derate, then four LVT gates). Worst from a symbol memory +632.3 ps. The multiplier stage behind the read registers, the interpolator's partial products, +43.0 ps. SLVT share 2.01% (1,597 of 79,426 cells).
-     - OpenSTA session, R11 sign-off timing, checks/vt_mix.tcl on R11
+     - worst path from any SRAM output +503.6 ps (q1 estimate memory to the estimator's read-data register: 239.8 ps in the SRAM with its 10% derate, then three LVT gates of the register's load enable). Worst from a symbol memory +610.1 ps. The multiplier stage behind the read registers, the interpolator's partial products, +19.6 ps. SLVT share 2.34% (1,777 of 76,045 cells).
+     - OpenSTA session, R17 sign-off timing, checks/vt_mix.tcl on R17
    * - Latency of the normalization and loop filter
      - 1,074 cycles from the last bin to the steering update in every symbol of every bench run, against 1,202, with the divider at 18 cycles and the loop filter at 11 (section Timing of the stream). 128 cycles are left.
-     - R11 sign-off bench
+     - R17 sign-off bench
 
-The accumulator loop stays one cycle, behind its own clock gate and with the clear on the dump edge, and it does not set the frequency. The design's worst setup path (+13.5 ps) runs from the loop filter's step register to the steering port registers. The SRAM figures rest on the SRAMs' typical-only views and are estimates. Read data is registered at the memory before any arithmetic, so the SRAM paths need no SLVT cell, and the multiplier stages behind them are ordinary register-to-register stages.
+The accumulator loop stays one cycle, behind its own clock gate and with the clear on the dump edge, and it does not set the frequency. The design's worst setup path (+13.4 ps in R17) runs from the loop filter's step register through the read select and SEC-DED decoder of the integrator words into the integrator register. The SRAM figures rest on the SRAMs' typical-only views and are estimates. Read data is registered at the memory before any arithmetic, so the SRAM paths need no SLVT cell, and the multiplier stages behind them are ordinary register-to-register stages.

@@ -156,5 +156,25 @@ Each run that decided something has a record beside this table. Slacks are in ps
      - 0
      - 79,426
      - 9,936
+   * - R16 first clean run, new tree and wire RC
+     - c404299
+     - views, stopped (router patch on M7)
+     - −4.9 (extracted, before the ECO)
+     - −14.7
+     - +7.1 (extracted)
+     - 0
+     - 0
+     - 75,853
+     - 9,664
+   * - R17 release run, clean make signoff
+     - bad9613, views 6ecd638
+     - sign-off: SIGNOFF PASS, release passes
+     - +13.4
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 76,045
+     - 9,679
 
-Records: r01_taps.rst (R01), r02_place_noscan.rst (R02), r03_cts_delay_buffers.rst (R03), r04_sram_pin_access.rst (R04 and R07), r08_first_route.rst (R08), r09_first_signoff.rst (R09), r10_second_signoff.rst (R10), r11_signoff_pass.rst (R11). The figures of R09 to R11 are sign-off's own; signoff.csv holds R11's, which the record check compares.
+Records: r01_taps.rst (R01), r02_place_noscan.rst (R02), r03_cts_delay_buffers.rst (R03), r04_sram_pin_access.rst (R04 and R07), r08_first_route.rst (R08), r09_first_signoff.rst (R09), r10_second_signoff.rst (R10), r11_signoff_pass.rst (R11), r12_clock_tree.rst (R12), r13_wire_rc.rst (R13), r15_clean_signoff_r11_flow.rst (R15), r16_clean_new_tree.rst (R16), r17_release_signoff.rst (R17), r18_views_readback.rst (R18, the hand-off views of R17 read back). The figures of R09 to R11 and R15 to R17 are sign-off's own; signoff.csv holds R17's, which the record check compares. R14 was an ECO trial on the R11 database with a raised hold target, which did not finish in this session; R16 and R17 show the ECO stage on real repairs instead.

@@ -5,7 +5,7 @@ The whole flow at commit bd2092f (the SRAMs on the M4 track grid, scan stitched)
 
 .. image:: img/route.png
 
-Placement met timing within the issue's bound (−13.5 ps against −47 ps). The clock tree stage repaired setup to −0.3 ps and hold with 5,676 buffers, most of them on scan inputs whose launching registers sit on the ungated tree while the capturing ones hang behind an interpolator's clock gate. Global routing used 13.8% of the resources with no overflow::
+Placement met timing within the bound set for that stage (−13.5 ps against −47 ps). The clock tree stage repaired setup to −0.3 ps and hold with 5,676 buffers, most of them on scan inputs whose launching registers sit on the ungated tree while the capturing ones hang behind an interpolator's clock gate. Global routing used 13.8% of the resources with no overflow::
 
     Total          3926070        541773           13.80%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 420281 um
