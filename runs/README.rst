@@ -146,6 +146,16 @@ Each run that decided something has a record beside this table. Slacks are in ps
      -
      -
      -
+   * - R14 ECO round, raised hold target
+     - bad9613
+     - ECO stage on the R11 routed database
+     - +13.6 (extracted)
+     - 0
+     - +12.3 (one pass), +16.7 (two passes)
+     -
+     - 0
+     - 79,546 to 79,557
+     -
    * - R15 clean make signoff, R11's flow
      - affab9a
      - sign-off: SIGNOFF PASS
@@ -177,4 +187,4 @@ Each run that decided something has a record beside this table. Slacks are in ps
      - 76,045
      - 9,679
 
-Records: r01_taps.rst (R01), r02_place_noscan.rst (R02), r03_cts_delay_buffers.rst (R03), r04_sram_pin_access.rst (R04 and R07), r08_first_route.rst (R08), r09_first_signoff.rst (R09), r10_second_signoff.rst (R10), r11_signoff_pass.rst (R11), r12_clock_tree.rst (R12), r13_wire_rc.rst (R13), r15_clean_signoff_r11_flow.rst (R15), r16_clean_new_tree.rst (R16), r17_release_signoff.rst (R17), r18_views_readback.rst (R18, the hand-off views of R17 read back). The figures of R09 to R11 and R15 to R17 are sign-off's own; signoff.csv holds R17's, which the record check compares. R14 was an ECO trial on the R11 database with a raised hold target, which did not finish in this session; R16 and R17 show the ECO stage on real repairs instead.
+Records: r01_taps.rst (R01), r02_place_noscan.rst (R02), r03_cts_delay_buffers.rst (R03), r04_sram_pin_access.rst (R04 and R07), r08_first_route.rst (R08), r09_first_signoff.rst (R09), r10_second_signoff.rst (R10), r11_signoff_pass.rst (R11), r12_clock_tree.rst (R12), r13_wire_rc.rst (R13), r14_eco_round.rst (R14), r15_clean_signoff_r11_flow.rst (R15), r16_clean_new_tree.rst (R16), r17_release_signoff.rst (R17), r18_views_readback.rst (R18, the hand-off views of R17 read back). The figures of R09 to R11 and R15 to R17 are sign-off's own; signoff.csv holds R17's, which the record check compares. R14 drove the ECO stage through a real repair on the R11 database with a raised hold target; R16 and R17 show it closing real setup misses.
