@@ -30,6 +30,41 @@ read_spef $build_dir/final.spef
 # neither the 5% OCV nor the SRAMs' 10%. The SoC applies its own derates.
 file mkdir $build_dir/views
 write_timing_model -library_name calpe_mpt_$corner -cell_name calpe_mpt $build_dir/views/calpe_mpt_$corner.lib
+
+# ARC ORDER
+# The model lists a pin's arcs in the order the timer holds them, which
+# changed between two builds of one design (the setup arcs of rst_n to hclk
+# and to clk came out either way round). Each pin's arcs are sorted by
+# their text, so related pin first, to give a rebuild the same file.
+proc sort_arcs {file} {
+  set handle [open $file]
+  set lines [split [read -nonewline $handle] \n]
+  close $handle
+  set sorted {}
+  set arcs {}
+  set arc {}
+  set depth 0
+  foreach line $lines {
+    if {$depth == 0 && [regexp {^\s*timing\(\)\s*\{\s*$} $line]} {
+      set arc [list $line]
+      set depth 1
+      continue
+    }
+    if {$depth > 0} {
+      lappend arc $line
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {$depth == 0} { lappend arcs [join $arc \n] }
+      continue
+    }
+    lappend sorted {*}[lsort $arcs] $line
+    set arcs {}
+  }
+  if {$depth != 0 || [llength $arcs]} { error "unbalanced timing group in $file" }
+  set handle [open $file w]
+  puts $handle [join $sorted \n]
+  close $handle
+}
+sort_arcs $build_dir/views/calpe_mpt_$corner.lib
 report_clock_latency -include_internal_latency -digits 1 > $report_dir/views_${corner}_latency.txt
 
 # The other views have no corner and are written in the slow session.
@@ -218,6 +253,13 @@ puts $lef "  FOREIGN $design 0 0 ;"
 puts $lef "  SIZE [microns $width] BY [microns $height] ;"
 puts $lef "  SYMMETRY X Y ;"
 
+# The sources of the SDC's clocks are given as clock pins.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+if {[lsort $clock_ports] ne {clk hclk}} { error "clock ports are $clock_ports, not clk and hclk" }
+
 set names [lsort -dictionary [lmap term [$block getBTerms] { $term getName }]]
 foreach name $names {
   set term [$block findBTerm $name]
@@ -225,6 +267,7 @@ foreach name $names {
   puts $lef "    DIRECTION [$term getIoType] ;"
   set use [$term getSigType]
   if {$use ni {POWER GROUND CLOCK}} { set use SIGNAL }
+  if {$name in $clock_ports} { set use CLOCK }
   puts $lef "    USE $use ;"
   foreach pin [$term getBPins] {
     puts $lef "    PORT"
