@@ -40,7 +40,7 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells \$physical $netlist
 EOF
   rm -f "$netlist"
-  timeout 900 openroad -exit -no_init "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
+  timeout 900 openroad -exit -no_init -threads 1 "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
     || fail "write_verilog failed, see $work/write_netlist.log"
 fi
 [ -s "$netlist" ] || fail "no netlist $netlist"
@@ -57,11 +57,25 @@ done
 timeout 600 yosys -q -p "read_liberty -ignore_miss_func $libraries; write_verilog -noattr $work/cells.v" \
   > "$work/cells.log" 2>&1 || fail "cell models failed, see $work/cells.log"
 
-# CHAIN LENGTHS
+# CHAIN LENGTHS AND FLOP PROBES
+# Every line of the order file names one flop, so each position of a chain
+# is probed in the netlist under the name the file gives.
+awk 'NF != 3 || $1 !~ /^[0-8]$/ || $2 !~ /^h?clk$/ {print "unreadable line " NR ": " $0; bad = 1} END {exit bad}' \
+  "$chain_file" || fail "the order file $chain_file has lines that are not 'chain domain flop'"
 lengths=$(awk '{count[$1]++} END {for (chain in count) printf "+length%s=%d ", chain, count[chain]}' "$chain_file")
+awk '
+  BEGIN { print "task automatic check_all_flops(input int edge_count);" }
+  {
+    name = $3
+    gsub(/\\/, "", name)
+    position[$1]++
+    printf "  check_flop(%d, %d, \"%s\", dut.\\%s .QN, edge_count);\n", $1, position[$1], name, name
+  }
+  END { print "endtask" }
+' "$chain_file" > "$work/scan_flops.svh" || fail "cannot write $work/scan_flops.svh"
 
 # SIMULATION
-timeout 900 iverilog -g2012 -s scan_shift_tb -o "$work/scan_shift.vvp" \
+timeout 900 iverilog -g2012 -I "$work" -s scan_shift_tb -o "$work/scan_shift.vvp" \
   "$checks/scan_shift_tb.sv" "$checks/scan_shift_cells.v" "$work/cells.v" "$netlist" \
   > "$work/compile.log" 2>&1 || fail "compilation failed, see $work/compile.log"
 timeout 1800 vvp -n "$work/scan_shift.vvp" $lengths > "$work/scan_shift.log" 2>&1

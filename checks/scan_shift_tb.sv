@@ -98,6 +98,43 @@ module scan_shift_tb;
     .scan_out    (scan_out)
   );
 
+  // PATTERN
+  // Each chain gets its own xorshift sequence.
+  logic        sent [CHAINS][MAX_CYCLES];
+  logic [31:0] state [CHAINS];
+
+  function automatic logic [31:0] next_state(input logic [31:0] value);
+    logic [31:0] result;
+    result = value ^ (value << 13);
+    result = result ^ (result >> 17);
+    result = result ^ (result << 5);
+    return result;
+  endfunction
+
+  // FLOP STATES
+  // scan_flops.svh is written from the order file by scan_shift.sh. It holds
+  // check_all_flops, which calls check_flop with the chain, position, name
+  // and QN of every flop in the file.
+  int state_checked [CHAINS];
+  int state_misses [CHAINS];
+
+  task automatic check_flop(input int chain, input int position, input string name, input logic value,
+                            input int edge_count);
+    logic expected;
+    if (edge_count < position) return;
+    expected = sent[chain][edge_count - position + 1] ^ (position % 2 == 1);
+    state_checked[chain]++;
+    if (value !== expected) begin
+      if (state_misses[chain] < SHOWN) begin
+        $display("chain %0d position %0d (%s) edge %0d: QN %b, expected %b", chain, position, name, edge_count,
+                 value, expected);
+      end
+      state_misses[chain]++;
+    end
+  endtask
+
+  `include "scan_flops.svh"
+
   // SHIFT CLOCKS
   // Both clocks run at the shift rate of 100 MHz.
   always #5 clk = ~clk;
@@ -128,23 +165,13 @@ module scan_shift_tb;
     end
   end
 
-  // PATTERN
-  // Each chain gets its own xorshift sequence.
-  logic        sent [CHAINS][MAX_CYCLES];
-  logic [31:0] state [CHAINS];
-
-  function automatic logic [31:0] next_state(input logic [31:0] value);
-    logic [31:0] result;
-    result = value ^ (value << 13);
-    result = result ^ (result >> 17);
-    result = result ^ (result << 5);
-    return result;
-  endfunction
-
   // SHIFT AND COMPARE
   // The bit shifted in before rising edge p leaves the last of L flops after
   // edge p + L - 1. Every SDFH stage inverts, so the bit comes out inverted
-  // when L is odd.
+  // when L is odd. In the same way the flop at position k holds the bit of
+  // edge p after edge p + k - 1, inverted when k is odd. The stream does not
+  // repeat within a run, so two flops that trade places in a chain, or
+  // between chains, hold other bits than their positions predict.
   int checked [CHAINS];
   int misses [CHAINS];
   int ones [CHAINS];
@@ -178,11 +205,16 @@ module scan_shift_tb;
       checked[chain] = 0;
       misses[chain] = 0;
       ones[chain] = 0;
+      state_checked[chain] = 0;
+      state_misses[chain] = 0;
     end
 
     for (int edge_count = 1; edge_count <= cycles; edge_count++) begin
       @(negedge clk);
-      if (edge_count > 1) compare(edge_count - 1);
+      if (edge_count > 1) begin
+        compare(edge_count - 1);
+        check_all_flops(edge_count - 1);
+      end
       for (int chain = 0; chain < CHAINS; chain++) begin
         state[chain] = next_state(state[chain]);
         sent[chain][edge_count] = state[chain][0];
@@ -191,13 +223,15 @@ module scan_shift_tb;
     end
     @(negedge clk);
     compare(cycles);
+    check_all_flops(cycles);
 
     pass = 1'b1;
     for (int chain = 0; chain < CHAINS; chain++) begin
       bit chain_pass;
-      chain_pass = misses[chain] == 0 && checked[chain] >= EXTRA && ones[chain] > 0 && ones[chain] < checked[chain];
-      $display("chain %0d length %0d checked %0d misses %0d %s", chain, length[chain], checked[chain], misses[chain],
-               chain_pass ? "PASS" : "FAIL");
+      chain_pass = misses[chain] == 0 && checked[chain] >= EXTRA && ones[chain] > 0 && ones[chain] < checked[chain]
+                   && state_misses[chain] == 0 && state_checked[chain] >= EXTRA * length[chain];
+      $display("chain %0d length %0d checked %0d misses %0d flop states %0d misses %0d %s", chain, length[chain],
+               checked[chain], misses[chain], state_checked[chain], state_misses[chain], chain_pass ? "PASS" : "FAIL");
       pass &= chain_pass;
     end
     $display("CHECK scan_shift %s", pass ? "PASS" : "FAIL");

@@ -109,7 +109,6 @@ proc remove_dead {net} {
 # STITCHING
 # Synthesis drives each scan_out by a buffer from a tie cell. The buffer
 # stays as the port buffer and takes the last QN of the chain.
-set chain_file [open $build_dir/scan_chains.txt w]
 set report [open $report_dir/scan_chains.txt w]
 puts $report [format "%-6s %-6s %7s %10s %12s  %-40s %s" chain domain flops "SI um" "longest um" "first flop" "last flop"]
 set lengths {}
@@ -149,7 +148,6 @@ for {set chain 0} {$chain < 9} {incr chain} {
       set longest [expr {max($longest, $step)}]
     }
     set last_position $position
-    puts $chain_file "$chain $domain [$inst getName]"
   }
 
   set port_net [$scan_out getNet]
@@ -190,8 +188,6 @@ for {set chain 0} {$chain < 9} {incr chain} {
   puts $report [format "%-6d %-6s %7d %10.1f %12.1f  %-40s %s" $chain $domain [llength $order] $wire $longest \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
-close $chain_file
-
 set compute_lengths [lrange $lengths 0 7]
 puts $report ""
 puts $report "clk chains: [tcl::mathfunc::min {*}$compute_lengths] to [tcl::mathfunc::max {*}$compute_lengths] flops"
@@ -202,3 +198,9 @@ dict for {chain order} $chains {
 puts $report "synchronizer first stages: [dict size $first_stage], at a chain end: $ends"
 close $report
 puts "scan stitching: chain lengths $lengths"
+
+# ORDER FILE
+# Traced from the ports through the stitched netlist. The clock tree stage
+# orders the chains again and writes the file anew.
+source flow/scan_order.tcl
+write_scan_chains $build_dir/scan_chains.txt
