@@ -69,31 +69,106 @@ if {[info exists ::env(ECO_ROUTE_ROUND)]} {
   exit
 }
 
-read_db $build_dir/5_route.odb
+# HOLD AT FF ALONE
+# Sign-off times each corner in a session of its own, and the SDC then puts
+# the port delays on the register nearest that corner's mean arrival. With
+# both corners in one session it takes one register for both, which was
+# 1 ps late at FF in R17, so hold from the ports read 1 ps better than in
+# sign-off. The stage reads hold in a session of the fast corner alone too.
+if {[info exists ::env(ECO_FAST_HOLD)]} {
+  set stage $::env(ECO_FAST_HOLD)
+  read_db $build_dir/$stage.odb
+  foreach lib [concat $fast_libs $macro_libs] { read_liberty $lib }
+  read_spef $build_dir/$stage.spef
+  set ::clock_tree_built 1
+  read_timing $flow_sdc
+  set_propagated_clock [all_clocks]
+  read_spef $build_dir/$stage.spef
+  set file [open $report_dir/${stage}_fast_hold.txt w]
+  puts $file [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  close $file
+  exit
+}
+
+# PASSES
+# Each pass of repair, reroute and extraction runs in a session of its own,
+# and the next session times the new wires. The first reads the routed
+# stage. A pass that still misses is repaired once more, and the session
+# after the last pass only judges.
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set passes 2
+if {$pass == 1} {
+  set source 5_route
+  foreach file [glob -nocomplain $build_dir/5_eco_pass*.* $build_dir/5_eco.odb $build_dir/5_eco.spef] { file delete $file }
+} else {
+  set source 5_eco_pass[expr {$pass - 1}]
+}
+read_db $build_dir/$source.odb
 read_corner_libraries
-set ::clock_tree_built 1
-read_timing $flow_sdc
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # EXTRACTED TIMING
-read_spef -corner slow $build_dir/5_route.spef
-read_spef -corner fast $build_dir/5_route.spef
-report_stage 5_eco_before
-set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+# The SDC puts the port delays on the register nearest the mean clock
+# arrival as it measures it when read, so the SPEF is read first, as
+# sign-off reads it. Read without it, the SDC took a register 7 ps later at
+# FF, and hold from scan_in and fft3_data read 7 ps better than sign-off.
+# The SPEF is read again after the SDC, since the timer keeps each net's
+# reduced model from the first arrival that the SDC asks for.
+proc read_extraction {spef} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+read_extraction $build_dir/$source.spef
+set ::clock_tree_built 1
+read_timing $flow_sdc
+set_propagated_clock [all_clocks]
+read_extraction $build_dir/$source.spef
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "ECO: port delays of [lindex [split $key ,] 0] from [lindex [split $key ,] 1]"
+}
+report_stage [expr {$pass == 1 ? "5_eco_before" : "5_eco_pass[expr {$pass - 1}]"}]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_both [sta::time_sta_ui [sta::worst_slack_cmd min]]
+flush stdout
+set ::env(ECO_FAST_HOLD) $source
+exec openroad -exit -no_init -threads $threads flow/eco.tcl >@ stdout 2>@ stderr
+unset ::env(ECO_FAST_HOLD)
+set file [open $report_dir/${source}_fast_hold.txt]
+set hold_fast [string trim [read $file]]
+close $file
+set hold [expr {min($hold_both, $hold_fast)}]
+if {$pass == 1} { set ::env(ECO_BEFORE) [list $setup $hold] }
+lassign $::env(ECO_BEFORE) setup_before hold_before
 
 # Hold is repaired up to 6 ps, which hold inside the block loses when the
 # SoC times it flat. ECO_HOLD_TARGET_PS sets another target, which serves to
 # exercise the stage on a routed design that already meets this one.
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET_PS)] ? $::env(ECO_HOLD_TARGET_PS) : 6}]
+puts [format "ECO: pass %d reads setup %.1f ps, hold %.1f ps (%.1f ps with both corners) on %s.spef (hold target %s ps)" \
+  $pass $setup $hold $hold_both $source $hold_target]
 
-# A routed design that meets both checks on its extracted wires passes
-# through unchanged.
-if {$setup_before >= 0 && $hold_before >= $hold_target} {
-  puts "ECO: nothing to repair"
-  write_db $build_dir/5_eco.odb
+# A design that meets both on its extracted wires ends the stage, the
+# routed stage's unchanged.
+if {$setup >= 0 && $hold >= $hold_target} {
+  report_stage 5_eco
+  if {$pass == 1} {
+    puts "ECO: nothing to repair"
+    write_db $build_dir/5_eco.odb
+    file copy -force $build_dir/$source.spef $build_dir/5_eco.spef
+  } else {
+    puts [format "ECO: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps after %s" \
+      $setup_before $setup $hold_before $hold [expr {$pass == 2 ? "one pass" : "two passes"}]]
+    file rename -force $build_dir/$source.odb $build_dir/5_eco.odb
+    file rename -force $build_dir/$source.spef $build_dir/5_eco.spef
+  }
   exit
+}
+if {$pass > $passes} {
+  report_stage 5_eco
+  set misses {}
+  if {$hold < $hold_target} { lappend misses [format "hold %.1f ps is below its target of %s ps" $hold $hold_target] }
+  if {$setup < 0} { lappend misses [format "setup %.1f ps is below zero" $setup] }
+  error "ECO: after $passes passes on the extracted wires, [join $misses { and }]"
 }
 
 # The cells and nets as routed, to find what the repair touches.
@@ -114,24 +189,47 @@ foreach net [$block getNets] {
 }
 
 # REPAIR ON EXTRACTED WIRES
+# Repair and legalization, twice over. Cells that a repair left alone are
+# locked, so that only new and resized cells move.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin [expr {max(5, $hold_target)}]
-
-# LEGALIZE
-# Cells that the repair left alone are locked, so that only new and resized
-# cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
 set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+# The repair sees hold with both corners, so its margin takes what that
+# view reads above the fast corner alone.
+set hold_margin [expr {max(5, $hold_target) + max(0, $hold_both - $hold_fast)}]
+puts [format "ECO: pass %d repairs hold with a margin of %.1f ps" $pass $hold_margin]
+foreach step {1 2} {
+  set masters [dict create]
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  if {$step == 2} break
+
+  # Legalization moves new cells without a new estimate of their nets, and
+  # the first repair's buffers sat up to 10 um from where it timed them
+  # (R14). Their pins are connected again, which drops those nets'
+  # parasitics, so that the second repair estimates them where they stand.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
 check_placement -verbose
 
 # WIRES OFF
@@ -173,9 +271,9 @@ foreach net [$block getNets] {
   }
   if {$routed} { incr unwired }
 }
-puts "ECO: $added cells added, $resized resized or moved, $removed removed"
-puts "ECO: $unwired routed nets lose their wires, $new_nets new nets"
-global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
+puts "ECO: pass $pass: $added cells added, $resized resized or moved, $removed removed"
+puts "ECO: pass $pass: $unwired routed nets lose their wires, $new_nets new nets"
+global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion_pass$pass.rpt
 
 # DETAILED ROUTE
 # A round that stops on a pin without access point, or ends with router
@@ -186,27 +284,22 @@ set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
   flush stdout
   set ::env(ECO_ROUTE_ROUND) $round
-  exec openroad -exit -no_init -threads $threads flow/eco.tcl >@ stdout 2>@ stderr
+  exec openroad -exit -no_init -threads $route_threads flow/eco.tcl >@ stdout 2>@ stderr
   if {[file exists $build_dir/5_eco_routed.odb]} break
 }
 unset ::env(ECO_ROUTE_ROUND)
 if {![file exists $build_dir/5_eco_routed.odb]} {
-  error "ECO: detailed route not clean after $rounds rounds"
+  error "ECO: pass $pass: detailed route not clean after $rounds rounds"
 }
-puts "ECO: routed clean in round $round"
+puts "ECO: pass $pass routed clean in round $round"
 
-# TIMING ON NEW EXTRACTION
+# NEW EXTRACTION
 set ::env(EXTRACT_STAGE) 5_eco_routed
 exec openroad -exit -no_init -threads $threads flow/extract.tcl >@ stdout 2>@ stderr
-read_spef -corner slow $build_dir/5_eco_routed.spef
-read_spef -corner fast $build_dir/5_eco_routed.spef
-report_stage 5_eco
-set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps (hold target %s ps)" \
-  $setup_before $setup_after $hold_before $hold_after $hold_target]
-if {$setup_after < 0 || $hold_after < 0} {
-  error "ECO: timing misses on the extracted wires after the reroute"
-}
-file rename -force $build_dir/5_eco_routed.odb $build_dir/5_eco.odb
-file rename -force $build_dir/5_eco_routed.spef $build_dir/5_eco.spef
+file rename -force $build_dir/5_eco_routed.odb $build_dir/5_eco_pass$pass.odb
+file rename -force $build_dir/5_eco_routed.spef $build_dir/5_eco_pass$pass.spef
+
+# NEXT PASS
+flush stdout
+set ::env(ECO_PASS) [expr {$pass + 1}]
+exec openroad -exit -no_init -threads $threads flow/eco.tcl >@ stdout 2>@ stderr
