@@ -60,10 +60,10 @@ STAMPS := $(BUILD)/stamps
 inputs_synth := flow/setup.tcl flow/synth.tcl design.json $(RTL_FILES)
 inputs_floorplan := flow/setup.tcl flow/floorplan.tcl
 inputs_pdn := flow/setup.tcl flow/pdn.tcl
-inputs_place := flow/setup.tcl flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl constraints/func.sdc
-inputs_cts := flow/setup.tcl flow/cts.tcl flow/clock_balance.tcl constraints/func.sdc
+inputs_place := flow/setup.tcl flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/scan_order.tcl constraints/func.sdc
+inputs_cts := flow/setup.tcl flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl constraints/func.sdc
 inputs_route := flow/setup.tcl flow/route.tcl constraints/func.sdc
-inputs_eco := flow/setup.tcl flow/eco.tcl constraints/func.sdc
+inputs_eco := flow/setup.tcl flow/eco.tcl flow/extract.tcl constraints/func.sdc
 inputs_final := flow/setup.tcl flow/final.tcl constraints/func.sdc
 
 .PHONY: FORCE
@@ -72,12 +72,17 @@ FORCE:
 $(STAMPS)/%: FORCE
 	@flow/stamp.sh $@ $(inputs_$*)
 
-OPENROAD = openroad -exit -no_init -threads $(THREADS)
+# Every tool run starts with address-space randomization off, and Python
+# with a fixed hash seed, because a tool that orders objects by address or
+# hash would otherwise place or route a rebuild differently.
+export PYTHONHASHSEED := 0
+FIXED_ADDRESSES := setarch $(shell uname -m) -R
+OPENROAD = $(FIXED_ADDRESSES) openroad -exit -no_init -threads $(THREADS)
 
 # SYNTHESIS
 $(BUILD)/1_synth.v: $(BUILD)/lib/.done $(STAMPS)/synth
 	mkdir -p $(BUILD)/logs
-	yosys -c flow/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1
+	$(FIXED_ADDRESSES) yosys -c flow/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1
 
 synth: $(BUILD)/1_synth.v
 
@@ -140,6 +145,7 @@ checks: $(BUILD)/final.gds $(BUILD)/views/calpe_mpt_fast.lib
 	checks/reset_x.sh $(CHECKS)/reset_x.txt || status=1; \
 	checks/vt_mix.tcl $(BUILD)/final.odb $(CHECKS)/vt_mix.txt || status=1; \
 	checks/clock_skew.tcl $(BUILD)/final.odb $(CHECKS)/clock_skew.txt || status=1; \
+	checks/hold_buffers.tcl $(BUILD)/final.odb $(CHECKS)/hold_buffers.txt || status=1; \
 	exit $$status
 
 # SIGN-OFF

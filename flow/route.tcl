@@ -29,11 +29,13 @@ repair_design -slew_margin 25 -cap_margin 25
 # extracted wires (run R11). The fitted RC brings the two together, and 5 ps
 # are kept so that the extracted design needs no repair after routing.
 repair_timing -setup -setup_margin 5 -repair_tns 100
-# With the wire RC fitted to the extraction (flow/setup.tcl), hold on the
-# extracted wires of run R11 came out at most 9.8 ps below this estimate on
-# any endpoint (scan inputs, data inputs and SRAM inputs alike). The margin
-# covers that and the 6 ps that hold inside the block loses at the top.
-repair_timing -hold -hold_margin 16
+# On the extracted wires of run R17, hold came out below this estimate by
+# more than 6.2 ps on 1% of the 9,963 endpoints under 40 ps (111 of them,
+# worst 14.6 ps). The margin covers 6 ps of that and the 6 ps that hold
+# inside the block loses at the top. The ECO stage repairs the endpoints
+# beyond it on the extracted wires, and fails if any stays under 6 ps.
+set hold_margin 12
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_incremental.rpt
 
@@ -44,7 +46,7 @@ estimate_parasitics -global_routing
 report_stage 5_global_first_repair
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 16
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_incremental_second.rpt
 estimate_parasitics -global_routing
@@ -54,6 +56,7 @@ report_stage 5_global
 repair_antennas -iterations 5 -ratio_margin 30
 
 # DETAILED ROUTE
+set_thread_count $route_threads
 detailed_route -output_drc $report_dir/5_route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 check_antennas -report_file $report_dir/5_antenna.rpt

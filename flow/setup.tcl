@@ -3,6 +3,9 @@ set design calpe_mpt
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
 set report_dir $build_dir/reports
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+# Detailed routing runs at eight threads whatever THREADS says, so that a
+# build at another thread count routes as the release did.
+set route_threads 8
 file mkdir $report_dir
 
 # KIT
