@@ -174,3 +174,20 @@ built = "build/calpe_mpt/views/calpe_mpt_slow.lib"
 [[rebuilt]]
 committed = "views/calpe_mpt_fast.lib"
 built = "build/calpe_mpt/views/calpe_mpt_fast.lib"
+
+# GOALS OF RELEASE 1.1
+# Area and power recovered in the clock tree, the scan order and the hold
+# repair, against release 1.0 (run R17: 9,678.7 um2, 66.59 mW in the
+# sustained workload). Hold keeps 6 ps at FF on every endpoint, ports
+# included, because flat timing at the SoC loses 4 to 6 ps inside a block.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+[[goal]]
+figure = "cell_area_um2"
+max = 9500.0
+
+[[goal]]
+figure = "power_mw"
+max = 66.59
