@@ -36,8 +36,8 @@ proc sinks_below {net} {
   return $sinks
 }
 
-# Nets below a root that drive registers, through buffers
-proc leaf_nets_below {root} {
+# Nets below a root that drive registers, through buffers but not gates
+proc clock_leaf_nets {root} {
   set leaves {}
   set pending [list $root]
   while {[llength $pending]} {
@@ -57,6 +57,28 @@ proc leaf_nets_below {root} {
     if {$has_register && [$net getFirstOutput] ne "NULL"} { lappend leaves $net }
   }
   return $leaves
+}
+
+# Register clock pins on one leaf net
+proc leaf_registers {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && ![is_clock_gate $inst]} { lappend sinks $iterm }
+  }
+  return $sinks
+}
+
+# Worst slew at the slow corner over the given pins, in ps
+proc worst_slew {iterms} {
+  set worst 0.0
+  foreach iterm $iterms {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [sta::time_sta_ui [[lindex [$pin vertices] 0] slew rise max]]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
 }
 
 # Arrival below which the given share of the pins lie
@@ -83,7 +105,9 @@ proc add_clock_buffer {master name from to x y} {
 }
 
 # A tap buffer takes the input net of a tree buffer and sits beside it. It
-# drives the wire to its gate, so a long one gets the largest clock buffer.
+# drives the wire to its gate, so a long one gets a BUFx12. The BUFx12f
+# would load the upper tree with twice the input capacitance, and in R17 a
+# level-one net carried eight taps.
 proc move_tap {buffer above gate} {
   set input [$buffer findITerm A]
   if {[$input getNet] ne "NULL"} { $input disconnect }
@@ -91,7 +115,7 @@ proc move_tap {buffer above gate} {
   lassign [$above getLocation] x y
   lassign [$gate getLocation] gate_x gate_y
   set distance [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
-  set master [[ord::get_db] findMaster [expr {$distance > 40 ? "BUFx12f_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]]
+  set master [[ord::get_db] findMaster [expr {$distance > 40 ? "BUFx12_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]]
   $buffer swapMaster $master
   $buffer setLocation [expr {$x - [$master getWidth]}] $y
   $buffer setPlacementStatus PLACED
@@ -186,34 +210,6 @@ proc balance_clock_gates {root_net tap_master delay_master} {
       [$gate getName] [[lindex $ancestors $level] getName] $level [mean_arrival $gated]]
   }
 
-  # EARLY LEAVES
-  # Register leaves that arrive more than half a delay buffer before the
-  # target get one ahead of their driver.
-  estimate_parasitics -placement
-  set target [arrival_percentile $ungated $share]
-  set trimmed 0
-  foreach net [leaf_nets_below $root_net] {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[$master isSequential] && ![is_clock_gate [$iterm getInst]]} { lappend sinks $iterm }
-    }
-    if {![llength $sinks] || [mean_arrival $sinks] > $target - 11.0} continue
-    set driver [[$net getFirstOutput] getInst]
-    set input [$driver findITerm A]
-    set feed [$input getNet]
-    set name [$driver getName]_delay
-    set next [odb::dbNet_create $block ${name}_net]
-    $next setSigType CLOCK
-    $input disconnect
-    lassign [$driver getLocation] x y
-    add_clock_buffer $delay_master $name $feed $next [expr {$x - [$delay_master getWidth]}] $y
-    $input connect $next
-    incr trimmed
-  }
-  puts [format "clock balance: %d early register leaves delayed" $trimmed]
-
   # Delay buffers between each tap and its gate. The first round takes a
   # buffer as 22 ps, and later rounds use the delay the first one measured.
   set step 22.0
@@ -287,5 +283,82 @@ proc balance_clock_gates {root_net tap_master delay_master} {
   foreach entry $taps {
     lassign $entry gate buffer gated ancestors level
     puts [format "clock balance: %s registers at %.1f ps (target %.1f)" [$gate getName] [mean_arrival $gated] $target]
+  }
+
+  # EARLY LEAVES AND LEAF TRIM
+  # Register leaves that arrive more than half a delay buffer before the
+  # target get one ahead of their own buffer, once the gates have taken
+  # their final taps. A net that also feeds tree buffers, which the builder
+  # leaves now and then near a gate, gets it in front of its registers only.
+  # Each resize below loads its parent net, so both steps run twice.
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    estimate_parasitics -placement
+    set target [arrival_percentile $ungated $share]
+    set leaves [clock_leaf_nets $root_net]
+    foreach entry $taps {
+      lappend leaves {*}[clock_leaf_nets [[[lindex $entry 0] findITerm GCLK] getNet]]
+    }
+    set trimmed 0
+    foreach net $leaves {
+      set sinks [leaf_registers $net]
+      if {[mean_arrival $sinks] > $target - 11.0} continue
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} continue
+      set name [$driver getName]_delay_$pass
+      set next [odb::dbNet_create $block ${name}_net]
+      $next setSigType CLOCK
+      lassign [$driver getLocation] x y
+      if {[llength $sinks] < [llength [$net getITerms]] - 1} {
+        add_clock_buffer $delay_master $name $net $next [expr {$x + [[$driver getMaster] getWidth]}] $y
+        foreach iterm $sinks {
+          $iterm disconnect
+          $iterm connect $next
+        }
+      } else {
+        set input [$driver findITerm A]
+        set feed [$input getNet]
+        $input disconnect
+        add_clock_buffer $delay_master $name $feed $next [expr {$x - [$delay_master getWidth]}] $y
+        $input connect $next
+      }
+      incr trimmed
+    }
+    puts [format "clock balance: %d early register leaves delayed" $trimmed]
+
+    # Every register leaf, gated or not, is brought towards the target by the
+    # drive of its own buffer, which moves it by 1 to 15 ps where a delay
+    # buffer moves it by 22. Late leaves in the west gain a few ps from a
+    # stronger drive. The slew at the registers is held to 70 ps at the slow
+    # corner, which keeps it under 60 ps at the typical one.
+    estimate_parasitics -placement
+    set target [arrival_percentile $ungated $share]
+    set leaves [clock_leaf_nets $root_net]
+    foreach entry $taps {
+      lappend leaves {*}[clock_leaf_nets [[[lindex $entry 0] findITerm GCLK] getNet]]
+    }
+    set drives {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+    set resized 0
+    foreach net $leaves {
+      set sinks [leaf_registers $net]
+      if {[llength $sinks] < [llength [$net getITerms]] - 1} continue
+      set last [[$net getFirstOutput] getInst]
+      set original [[$last getMaster] getName]
+      if {![string match BUF* $original]} continue
+      set best $original
+      set best_error [expr {abs([mean_arrival $sinks] - $target)}]
+      if {$best_error < 2.0} continue
+      foreach drive $drives {
+        set master [$db findMaster ${drive}_ASAP7_75t_L]
+        $last swapMaster $master
+        set error [expr {abs([mean_arrival $sinks] - $target)}]
+        if {$error < $best_error - 0.5 && [worst_slew $sinks] <= 70.0} {
+          set best [$master getName]
+          set best_error $error
+        }
+      }
+      $last swapMaster [$db findMaster $best]
+      if {$best ne $original} { incr resized }
+    }
+    puts [format "clock balance: %d of %d register leaves resized" $resized [llength $leaves]]
   }
 }

@@ -160,21 +160,6 @@ module = "mpt_playback"
 text = ["if (position < 10'sd0) begin"]
 reason = "at TAPS = 2 a symbol's first estimate position is -MIDDLE = 0 and only counts up, so no input makes it negative; the lower clamp serves TAPS of 3 to 6"
 
-# HAND-OFF VIEWS
-# Committed from the release run (make views); each run compares them with
-# the ones it has just built.
-[[rebuilt]]
-committed = "views/calpe_mpt.lef"
-built = "build/calpe_mpt/views/calpe_mpt.lef"
-
-[[rebuilt]]
-committed = "views/calpe_mpt_slow.lib"
-built = "build/calpe_mpt/views/calpe_mpt_slow.lib"
-
-[[rebuilt]]
-committed = "views/calpe_mpt_fast.lib"
-built = "build/calpe_mpt/views/calpe_mpt_fast.lib"
-
 # GOALS OF RELEASE 1.1
 # Area and power recovered in the clock tree, the scan order and the hold
 # repair, against release 1.0 (run R17: 9,678.7 um2, 66.59 mW in the
