@@ -90,14 +90,12 @@ foreach inst [$block getInsts] {
 }
 puts "trunk: $trunk_count tree buffers upsized to BUFx24"
 
-# SRAMs AHEAD OF THEIR REGISTERS
+# SRAMs ON REGISTER LEAVES
 # Each SRAM gets a clock buffer of its own beside its clock pin, driven from
-# the branch two levels above the register leaf nearest that pin, so that
-# it is clocked about two tree stages ahead of its registers. The SRAM
-# inputs need 50 ps of hold, and clocked with their registers they took
-# 2,801 hold buffers at this stage (run R21), while their setup paths and
-# the read paths keep over 500 ps at SS. A shared leaf reached 83 ps of
-# slew at the typical corner, against 60, so the SRAM does not load one.
+# the net that feeds the register leaf nearest that pin. It then sits one
+# level below the same branch as the leaf's registers and arrives with
+# them, without loading the leaf (a shared leaf reached 83 ps of slew at the
+# typical corner, against 60).
 proc pin_location {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -121,13 +119,6 @@ foreach entry $sram_clock_pins {
   }
   if {$best eq ""} { error "no clock leaf found for [[$pin getInst] getName]" }
   set feed [[[$best getInst] findITerm A] getNet]
-  foreach level {1 2} {
-    set driver [$feed getFirstOutput]
-    if {$driver eq "NULL"} break
-    set upper [$driver getInst]
-    if {![string match BUF* [[$upper getMaster] getName]] || [$upper getName] eq "clkbuf_pin"} break
-    set feed [[$upper findITerm A] getNet]
-  }
   set sram [$pin getInst]
   set name clkbuf_sram_[string map {. _} [$sram getName]]
   set buffer [odb::dbInst_create $block $sram_buffer $name]
