@@ -1,7 +1,7 @@
 R13: global-route estimate against the extracted wires
 =======================================================
 
-R10 raised the hold margin at global route from 8 to 20 ps, at a cost of 4,315 hold buffers, because the global-route estimate had read hold about 14 ps better than sign-off on scan inputs and SRAM addresses. This run looked for the cause on the signed-off R11 database: the routed design was globally routed again in OpenROAD with the flow's layers and adjustment, timed at FF with ``estimate_parasitics -global_routing``, then timed again in the same session with sign-off's extracted SPEF. Every hold endpoint below 40 ps of slack was compared (9,736 endpoints). The extracted worst slack came out at +7.4 ps, as in sign-off::
+R10 raised the hold margin at global route from 8 to 20 ps, at a cost of 4,315 hold buffers, because the global-route estimate had read hold about 14 ps better than sign-off on scan inputs and SRAM addresses. This run looked for the cause on the signed-off R11 database: the routed design was globally routed again in OpenROAD with the flow's layers and adjustment, timed at FF with ``estimate_parasitics -global_routing``, then timed again in the same session with sign-off's extracted SPEF. Every hold endpoint below 40 ps of slack in both views was compared (9,736 endpoints with the kit's wire RC, 9,838 with the fitted RC below). The extracted worst slack came out at +7.4 ps, as in sign-off::
 
     GR hold wns 1.5305853806601988e-11
     EX hold wns 7.378847532990562e-12
@@ -9,7 +9,7 @@ R10 raised the hold margin at global route from 8 to 20 ps, at a cost of 4,315 h
 Cause
 -----
 
-The difference is not particular to scan inputs or SRAM pins. It is the same for scan inputs (6,848 endpoints), data inputs (2,288) and SRAM inputs (702), with means of −0.9, −1.0 and −1.0 ps and tails to −13 ps. On the 150 worst endpoints the extracted clock reached the launching register 30.6 ps earlier than the estimate and the capturing one 25.9 ps earlier, and the data wire was 5.2 ps faster as well, so the estimate read the clock late by different amounts on the two sides of a path.
+The difference is not particular to scan inputs or SRAM pins. With the fitted RC below it is the same for scan inputs (6,848 endpoints), data inputs (2,288) and SRAM inputs (702), with means of −0.9, −1.0 and −1.0 ps. With the kit's RC the classes held 6,813, 2,222 and 701 endpoints, with means of −0.95, −0.63 and −1.79 ps, so the SRAM inputs were read about 1 ps later than the rest there, and the tails reached −13 ps. An earlier version of this record gave the kit's total with the fitted classes; the counts here come again from the comparison's own tables. On the 150 worst endpoints the extracted clock reached the launching register 30.6 ps earlier than the estimate and the capturing one 25.9 ps earlier, and the data wire was 5.2 ps faster as well, so the estimate read the clock late by different amounts on the two sides of a path.
 
 flow/rc_fit.py fits wire resistance and capacitance per layer to the extraction, by least squares over the routed length of each net on each layer and its extracted totals (3,344 signal and 332 clock nets of 20 um or more). Against the kit's correlation figures, which the flow had used:
 
