@@ -10,11 +10,12 @@ set scan_limit 800
 set total_limit 3500
 
 # A hold buffer is a cell that repair_timing -hold inserted: it names them
-# hold1, hold2 and so on, and picks them from the kit's buffers (BUFx2 RVT
-# here, swapped to another Vt or size by later repair at times). A cell with
-# such a name and another master is reported but not counted.
+# hold1, hold2 and so on, and picks them from the kit's buffers and delay
+# cells (BUFx2 or HB1xp67 to HB4xp67, swapped to another Vt or size by later
+# repair at times). A cell with such a name and another master is reported
+# but not counted.
 set hold_name {^hold[0-9]+$}
-set buffer_master {^(BUF|HB)[0-9x]+[a-z]*_ASAP7_75t_(L|R|SL)$}
+set buffer_master {^(BUFx[0-9]+[a-z]*|HB[1-4]xp67)_ASAP7_75t_(L|R|SL)$}
 
 # Flops, latches and clock gates end the trace. ASAP7's scan flops take the
 # scan input on SI.

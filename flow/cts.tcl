@@ -160,7 +160,7 @@ report_stage 4_cts_before_repair
 
 # REPAIR
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

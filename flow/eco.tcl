@@ -201,7 +201,7 @@ foreach step {1 2} {
   set masters [dict create]
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
   repair_timing -setup -setup_margin 5 -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
 
   set locked {}
   foreach inst [$block getInsts] {

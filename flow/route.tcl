@@ -35,7 +35,7 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 # inside the block loses at the top. The ECO stage repairs the endpoints
 # beyond it on the extracted wires, and fails if any stays under 6 ps.
 set hold_margin 12
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_incremental.rpt
 
@@ -46,7 +46,7 @@ estimate_parasitics -global_routing
 report_stage 5_global_first_repair
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_incremental_second.rpt
 estimate_parasitics -global_routing

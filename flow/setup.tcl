@@ -106,6 +106,17 @@ proc read_timing {sdc} {
   set_dont_use [get_lib_cells $dont_use]
 }
 
+# HOLD REPAIR
+# The kit's delay cells HB1xp67 to HB4xp67 fall under the platform's *xp*
+# rule. Hold repair alone may use them, since HB4xp67 gives about 2.3 times
+# the delay of BUFx2 at FF for 1.4 times its area.
+proc repair_hold {margin} {
+  set cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $cells
+}
+
 # STAGE REPORTS
 # Each stage writes its worst paths and one summary line to runs of the
 # build folder, which the run records quote.
