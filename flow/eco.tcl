@@ -140,16 +140,22 @@ set hold [expr {min($hold_both, $hold_fast)}]
 if {$pass == 1} { set ::env(ECO_BEFORE) [list $setup $hold] }
 lassign $::env(ECO_BEFORE) setup_before hold_before
 
+# Slew and capacitance against the Liberty limits at both corners. The
+# routing stage repairs them with a margin on the global-route estimate,
+# which left 12 pins of one 61-load net 1% over the slew limit on the
+# extracted wires of run R23.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+
 # Hold is repaired up to 6 ps, which hold inside the block loses when the
 # SoC times it flat. ECO_HOLD_TARGET_PS sets another target, which serves to
 # exercise the stage on a routed design that already meets this one.
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET_PS)] ? $::env(ECO_HOLD_TARGET_PS) : 6}]
-puts [format "ECO: pass %d reads setup %.1f ps, hold %.1f ps (%.1f ps with both corners) on %s.spef (hold target %s ps)" \
-  $pass $setup $hold $hold_both $source $hold_target]
+puts [format "ECO: pass %d reads setup %.1f ps, hold %.1f ps (%.1f ps with both corners), %d slew or capacitance misses on %s.spef (hold target %s ps)" \
+  $pass $setup $hold $hold_both $electrical $source $hold_target]
 
 # A design that meets both on its extracted wires ends the stage, the
 # routed stage's unchanged.
-if {$setup >= 0 && $hold >= $hold_target} {
+if {$setup >= 0 && $hold >= $hold_target && $electrical == 0} {
   report_stage 5_eco
   if {$pass == 1} {
     puts "ECO: nothing to repair"
@@ -168,6 +174,7 @@ if {$pass > $passes} {
   set misses {}
   if {$hold < $hold_target} { lappend misses [format "hold %.1f ps is below its target of %s ps" $hold $hold_target] }
   if {$setup < 0} { lappend misses [format "setup %.1f ps is below zero" $setup] }
+  if {$electrical > 0} { lappend misses "$electrical pins miss their slew or capacitance limit" }
   error "ECO: after $passes passes on the extracted wires, [join $misses { and }]"
 }
 
@@ -200,6 +207,7 @@ puts [format "ECO: pass %d repairs hold with a margin of %.1f ps" $pass $hold_ma
 foreach step {1 2} {
   set masters [dict create]
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_hold $hold_margin
 
