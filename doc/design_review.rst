@@ -157,19 +157,19 @@ The plan for release 1.1 (area and power recovered in the clock tree, the scan o
      - Tree trials judged at the tree stage could not show the skew aim: R12's best trial read 35.7 ps there, while the same tree read 50.9 ps on the final database and 54.2 ps in sign-off, and the clock wire estimate used the signal RC of M5.
      - serious
      - The growth after the tree stage is located first, trials are judged on the legalized and repaired tree-stage database with the clock RC fitted to the trunk, and the best is taken through extraction.
-     - the release 1.1 run record, skew at each stage against sign-off
+     - runs/r20_tree_and_scan_order.rst (R17's skew at every stage, trials T1 to T3) and runs/r25_release_1_1.rst (the tree through sign-off: the aim of 30 ps missed at 36.2 ps)
    * - J3
      - The hold margin at global route was to be cut from a residual measured on the old tree, with nothing to catch a shortfall: R13's 9.8 ps came from the old tree's clock wires, the ECO stage's single pass reached +12.3 against a 17 ps target in R14, and neither the stage nor sign-off failed above zero.
      - serious
      - The residual is measured again on the new tree, the ECO stage takes a second pass, sees the port paths as sign-off does and stops below 6 ps, and sign-off holds a goal of at least 6 ps on hold slack.
-     - the hold goal in signoff/calpe_mpt.toml and the ECO stage's own stop
+     - runs/r21_new_tree_routed.rst (residual on the new tree), the hold goal in signoff/calpe_mpt.toml and the ECO stage's own stop, which also stops on slew and capacitance misses since R23
    * - J4
      - The buffer and area goals could only be met by cutting the hold margin: removing all 3,247 scan-input buffers of R17 still leaves 3,120, above a total of 2,500, and 236.7 um² of recovery leaves 8 um² under a bar of 9,450 for anything a new tree adds.
      - serious
      - A goal of its own on scan-input buffers (at most 800), at most 3,500 hold buffers in all and at most 9,500 um² of cell area, all under the 6 ps hold goal.
-     - checks/hold_buffers.tcl (seen failing on R17's database) and the goals in signoff/calpe_mpt.toml
+     - checks/hold_buffers.tcl (seen failing on R17's database) and the goals in signoff/calpe_mpt.toml, met in R25 with hold kept at 6 ps
    * - J5
      - The release could not pass at one commit with the views of release 1.0 committed: a LEF with ``USE CLOCK`` and Liberty arcs moved by a new insertion delay differ from them beyond the rebuilt check's 1% or 0.5 ps.
      - serious
      - Release 1.1 takes two commits: one without the rebuilt entries for the clean run with ``--record``, and one with that run's views, entries and record for the ``--release`` run on the same build.
-     - the release record, which names both commits
+     - runs/r25_release_1_1.rst, which names both commits

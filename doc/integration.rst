@@ -1,7 +1,7 @@
 Calpe-MPT integration notes
 ===========================
 
-Calpe-MPT is hardened as one flat ASAP7 macro, ``calpe_mpt``, of 231.606 x 146.070 um with eight SRAMs inside, 295 signal pins on M4 and M5 and its supply pins on M9. The SoC places two copies, one per tracked beam. The ports and registers are specified in the Calpe-MPT interface note and the function in the Calpe-MPT plan. Figures here come from the release run R17 (``make signoff`` from a clean checkout, SIGNOFF PASS) unless another run is named, and those that rest on the SRAMs' typical-only views are estimates.
+Calpe-MPT is hardened as one flat ASAP7 macro, ``calpe_mpt``, of 231.606 x 146.070 um with eight SRAMs inside, 295 signal pins on M4 and M5 and its supply pins on M9. The SoC places two copies, one per tracked beam. The ports and registers are specified in the Calpe-MPT interface note and the function in the Calpe-MPT plan. Figures here come from the release run R25 of release 1.1 (``make signoff`` from a clean checkout, SIGNOFF PASS) unless another run is named, and those that rest on the SRAMs' typical-only views are estimates.
 
 Two copies
 ----------
@@ -120,7 +120,7 @@ Positions are pin centres in the block's frame (R0), from the first pin of a row
    * - ``scan_out[0]`` to ``scan_out[8]``
      - 135.948 to 139.932
 
-The AHB buses run from the highest bit at the west end, the others from bit 0 at the north or west end. The positions are those of the R17 database, placed by the floorplan script, and the abstract LEF of R17 carries the same centres. The floorplan has not changed since R11.
+The AHB buses run from the highest bit at the west end, the others from bit 0 at the north or west end. The positions are those of the R25 database, placed by the floorplan script, and the abstract LEF of R25 carries the same centres. The floorplan has not changed since R11.
 
 Keep-outs and routes across the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -143,7 +143,7 @@ The block needs no keep-out outside its outline. Inside, it keeps its own 2 um h
    * - Count
      - 1,207 of 3,619 tracks (33.4%)
 
-The columns come from flow/floorplan.tcl and its report for R17, and the floorplan check found no signal or supply shape in them on the routed R17 design. In an MY copy the columns move to x' = 231.606 um − x. Above M7 the block's M8 and M9 carry its supply straps, so nothing crosses the block there.
+The columns come from flow/floorplan.tcl and its report for R17, and the floorplan check found no signal or supply shape in them on the routed R17 and R25 designs. In an MY copy the columns move to x' = 231.606 um − x. Above M7 the block's M8 and M9 carry its supply straps, so nothing crosses the block there.
 
 Power
 -----
@@ -168,16 +168,16 @@ The IR-drop figure assumes the supply fed at bumps of 16 um on a 50 um square ar
      - (6.9, 34.6), in the FFT port strip
      - 1.13% (7.91 mV)
 
-The drop of the SoC's grid up to the feed points and the block's own drop add, so the SoC must hold its part within the last column. The block's figure is static, at the typical corner, with the workload's activity and the specification's SRAM figures (2.5 mW per symbol memory, 1.5 mW per estimate memory), and it is an estimate. It holds only for bumps at these positions. A copy that sits at another phase of the SoC's bump array, or a mirrored one (in MY the VDD bump columns land on the VSS positions), needs the drop computed again with the SoC's bump positions as the feed points. The block draws 66.6 mW in the workload in R17 (plan, section Power).
+The drop of the SoC's grid up to the feed points and the block's own drop add, so the SoC must hold its part within the last column. The block's figure is static, at the typical corner, with the workload's activity and the specification's SRAM figures (2.5 mW per symbol memory, 1.5 mW per estimate memory), and it is an estimate. It holds only for bumps at these positions. A copy that sits at another phase of the SoC's bump array, or a mirrored one (in MY the VDD bump columns land on the VSS positions), needs the drop computed again with the SoC's bump positions as the feed points. The block draws 65.9 mW in the workload in R25 (66.6 mW in R17, plan, section Power).
 
 Clocks and resets
 -----------------
 
 ``clk`` (941.176 ps) and ``hclk`` (2.5 ns) are asynchronous to each other, and there is no generated or divided clock. Every crossing between them is inside the block and ends on a two-flop synchronizer or on data held and qualified by one, so the SoC needs no timing between the two clocks at the block's pins.
 
-Insertion delay is the arrival at the register clock pins, midway between early and late, in functional mode on extracted wires. It includes the SDC's driving cell at the clock pin, about 49 ps of the SS figure and 26 ps of the FF figure for ``clk``, and 21 and 11 ps for ``hclk``. Min, mean and max are taken over every register's arrival in sign-off's timing of R17 at each corner, and the mean is sign-off's clock arrival figure. The own clock skew check times the same pins on estimated wires and reads later, so its figures are not used here.
+Insertion delay is the arrival at the register clock pins, midway between early and late, in functional mode on extracted wires. It includes the SDC's driving cell at the clock pin, about 49 ps of the SS figure and 26 ps of the FF figure for ``clk``, and 21 and 11 ps for ``hclk``. Min, mean and max are taken over every register's arrival in sign-off's timing of R25 at each corner, and the mean is sign-off's clock arrival figure. The own clock skew check times the same pins on estimated wires and reads later, so its figures are not used here.
 
-.. list-table:: Insertion delay, R17
+.. list-table:: Insertion delay, R25
    :header-rows: 1
 
    * - Clock
@@ -189,27 +189,29 @@ Insertion delay is the arrival at the register clock pins, midway between early 
    * - ``clk``
      - SS
      - 6,922
-     - 237.3
-     - 263.7
-     - 291.5
+     - 253.1
+     - 270.4
+     - 289.4
    * - ``clk``
      - FF
      - 6,922
-     - 138.6
-     - 159.0
-     - 177.0
+     - 156.0
+     - 168.5
+     - 177.9
    * - ``hclk``
      - SS
      - 100
-     - 79.6
-     - 83.3
-     - 88.2
+     - 85.6
+     - 89.2
+     - 93.5
    * - ``hclk``
      - FF
      - 100
-     - 44.0
-     - 47.4
-     - 52.0
+     - 48.5
+     - 51.8
+     - 55.7
+
+Release 1.0 (R17) had a mean of 263.7 ps at SS and 159.0 ps at FF for ``clk``, so a SoC tree balanced to the release 1.0 views must be balanced again.
 
 The block was timed with the specification's uncertainties (setup 28 ps on ``clk`` and 75 ps on ``hclk``, hold 8 ps on both), 5% derate on every cell and wire, and 10% on the SRAMs' own delays. The Liberty models carry the insertion delay in their arcs but none of these derates, since the model writer leaves the SDC's derates out, so the SoC times the copies with its own uncertainties and derates on top.
 
@@ -276,33 +278,33 @@ The block was signed off against these budgets, the specification's and, for the
      - none
      - arrives within one compute period (941 ps), no hold check
 
-The minimum budgets of zero leave hold margin at the pins, which the SoC may use. At FF, the worst corner for hold, R17 gives these hold slacks against a minimum delay of zero (sign-off's per-endpoint slacks in functional mode, worst of the paths that start or end at each group of pins):
+The minimum budgets of zero leave hold margin at the pins, which the SoC may use. At FF, the worst corner for hold, R25 gives these hold slacks against a minimum delay of zero (sign-off's per-endpoint slacks in functional mode, worst of the paths that start or end at each group of pins):
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
      - Hold slack at FF (ps)
-   * - ``scan_in``
-     - 5.4
    * - ``fft*``
-     - 6.6
+     - 9.1
+   * - ``scan_in``
+     - 19.0
    * - ``hwdata``, ``haddr``, ``hwrite``
-     - 16.3
+     - 36.0
    * - ``hresetn``
-     - 23.7
+     - 48.2
    * - ``hrdata``
-     - 50.1
-   * - ``sum_*``
-     - 54.4
-   * - ``steer_*``
-     - 60.4
+     - 53.5
    * - ``irq``, ``hresp``, ``hreadyout``
-     - 62.9 or more
+     - 62.0
+   * - ``sum_*``
+     - 62.8
+   * - ``steer_*``
+     - 67.8
    * - ``scan_out``
-     - 71.1
+     - 82.1
 
-An FFT input may therefore change up to 6.6 ps and an AHB input up to 16.3 ps before the mean clock arrival, and the SoC's capture of the sum beam may need up to 54.4 ps of hold after it. Inside the block, register to register, the worst hold slack at FF is +10.6 ps in R17. Flat timing at the top loses 4 to 6 ps of hold against the block timed alone, and the flow keeps that margin inside. The routing stage repairs hold to 16 ps on global-route wires, and the ECO stage to 6 ps on extracted wires.
+An FFT input may therefore change up to 9.1 ps and an AHB input up to 36.0 ps before the mean clock arrival, and the SoC's capture of the sum beam may need up to 62.8 ps of hold after it. Inside the block, register to register, the worst hold slack at FF is +7.8 ps in R25, on an SRAM's write data. Flat timing at the top loses 4 to 6 ps of hold against the block timed alone, and the flow keeps that margin inside. The routing stage repairs hold to 12 ps on global-route wires, 6 ps for the difference to the extracted wires (run R21) and 6 ps for the top. The ECO stage repairs to 6 ps on the extracted wires and fails if any endpoint stays below.
 
 Scan
 ----
@@ -322,7 +324,7 @@ The block has full scan in nine chains. ``scan_en`` high shifts the chains, and 
      - ``hclk``
      - 98
 
-The chains hold 7,018 scan flops. The four flops of the two reset synchronizers (compute reset and compute-in-reset flag) have an asynchronous reset and no scan twin, and are left out. The order of every chain is written by the placement stage to ``build/calpe_mpt/scan_chains.txt``, and a shift simulation through all nine chains passes on R17 (checks/scan_shift.sh). Only functional and shift mode are signed off, so capture with ``test_mode`` high is not timed as a mode of its own.
+The chains hold 7,018 scan flops. The four flops of the two reset synchronizers (compute reset and compute-in-reset flag) have an asynchronous reset and no scan twin, and are left out. The tree stage orders each chain again by clock leaf, from later to earlier arrival between leaves, and then writes the order of every chain to ``build/calpe_mpt/scan_chains.txt`` by tracing it from its ``scan_in`` port. The test program must take the order from that file of the build it tests, since the order follows the tree. The chains carry 18,435 um of wire between flops and 2,322 um to and from the ports (run R25's tree stage; 15,034 and 2,139 um in placement order). A shift simulation that loads a distinct value into every flop and checks each flop against the file passes through all nine chains on R25 (checks/scan_shift.sh). Only functional and shift mode are signed off, so capture with ``test_mode`` high is not timed as a mode of its own.
 
 Views
 -----
@@ -340,7 +342,7 @@ Views
      - the final DEF with the kit's cell layouts (flow/gds.sh). The SRAM cells are empty, since the kit gives them as abstracts only.
    * - Abstract
      - ``calpe_mpt.lef``
-     - the final database: pins, supply pins, and the obstructions given in section Keep-outs
+     - the final database: pins, with ``clk`` and ``hclk`` as ``USE CLOCK``, supply pins, and the obstructions given in section Keep-outs
    * - Liberty, SS
      - ``calpe_mpt_slow.lib``
      - a session of its own with the SS cell Liberty, the functional SDC without its driving cells, and the SPEF below
@@ -362,4 +364,4 @@ Views
 
 The kit's extraction rules have a single RC corner, so both Liberty models and sign-off at every corner use the same SPEF and differ only in their cells. The SRAMs have one typical view each, which both models take without a derate. Every arc that passes through an SRAM in the Liberty models, the SRAMs' power, and the IR drop therefore rest on typical-only data and are estimates. The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival, so they run only where that command is installed, and elsewhere the budgets above stand in for them.
 
-The abstract LEF and both Liberty models of the release were written by R17 and are committed in ``views/``, where sign-off's rebuilt check holds each later build to them. The GDS, the netlists, the SPEF and the SDC files are built by the same command and are not committed. Run R18 read the abstract and both models back under a netlist with two copies. Every signal pin of both copies is connected, and against the port budgets, with the SoC's port registers clocked at the middle of each model's insertion, the tightest slacks are +171.9 ps of setup at SS (steering) and +31.1 ps of hold at FF (AHB inputs).
+The abstract LEF and both Liberty models of release 1.1 were written by R25 and are committed in ``views/``, where sign-off's rebuilt check holds each later build to them. The GDS, the netlists, the SPEF and the SDC files are built by the same command and are not committed. Two builds from one tree-stage database wrote the same views (run R24, on R23's database, whose routing R25 shares). Run R18 read release 1.0's abstract and both models back under a netlist with two copies: every signal pin of both copies was connected, and against the port budgets the tightest slacks were +171.9 ps of setup at SS (steering) and +31.1 ps of hold at FF (AHB inputs). That has not been run again on release 1.1's views.

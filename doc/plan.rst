@@ -420,6 +420,8 @@ The synthesized logic itself is unchanged in count (63,865 cells, resized and sw
 
 Hold buffers are still the largest addition, 8.4% of the placed cells in R17 (6,367, against 9,370 in R11). Of them, 3,247 end on a scan input, directly or through further hold buffers, since hold repair sees the scan paths between neighbouring flops when the flow leaves ``scan_en`` free. The next group, 712, ends on SRAM write data. The routing stage repairs hold on global-route wires with a margin of 16 ps, which covers the worst difference of 9.8 ps between these wires and the extracted ones after the wire RC fit (run R13) and the 6 ps that hold loses at the top. Legalizing the buffers of a repair and routing their nets again costs part of that margin, so the stage repairs a second time on the new guides. In R17 the first round added 1,941 hold buffers, after which the worst hold came back from 16.0 to 4.5 ps, and the second round added 189. R11's single round, with a margin of 20 ps on the kit's wire RC, had added 4,421.
 
+Release 1.1 (run R25) places 71,435 cells in 9,357.2 um². Its clock tree has 857 cells. Its 1,572 hold buffers are 2.2% of the placed cells: 91 end on a scan input, since the chains are ordered by clock leaf once the tree is built, 1,052 on SRAM inputs, 429 on other data and none at a port. Hold repair gives the delay with the kit's HB4xp67 delay cell, about twice a BUFx2's at FF, and the routing stage repairs to 12 ps on global-route wires, from the residual against extraction measured on the new tree (run R21).
+
 Power
 -----
 

@@ -186,5 +186,75 @@ Each run that decided something has a record beside this table. Slacks are in ps
      - 0
      - 76,045
      - 9,679
+   * - R19 routing stage of R17 again, twice
+     - 87df513 flow
+     - detailed routing
+     -
+     -
+     -
+     - 0
+     - 0
+     - 76,045
+     - 9,679
+   * - R20 tree and scan order trials T1 to T3
+     - 1843b13 flow
+     - clock tree
+     - 0.0 to +1.1
+     - 0
+     - +5.6 to +8.7
+     -
+     -
+     - 73,872 to 74,079
+     -
+   * - R21 new tree, routed
+     - 1843b13
+     - detailed routing, extracted (stopped before the ECO stage)
+     - +4.8
+     - 0
+     - +2.9 (extracted)
+     - 0
+     - 0
+     - 73,501
+     - 9,461
+   * - R22 SRAMs clocked ahead of their registers
+     - 94a1b1c
+     - detailed routing, stopped (skew 92.9 ps at the tree stage)
+     - +3.9
+     - 0
+     - +12.0
+     - 0
+     -
+     - 72,302
+     - 9,381
+   * - R23 delay cells for hold, clean make signoff
+     - a54b483
+     - sign-off: SIGNOFF FAIL (electrical, 12 pins over the slew limit)
+     - +8.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 71,434
+     - 9,357
+   * - R24 routing to views again from R23's tree stage
+     - a54b483
+     - views (routed DEF and views equal to R23's)
+     - +8.3 (extracted)
+     - 0
+     - +7.8 (extracted)
+     - 0
+     - 0
+     - 71,434
+     - 9,357
+   * - R25 release 1.1, clean make signoff
+     - 132e8a2
+     - sign-off: SIGNOFF PASS, release passes
+     - +8.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 71,435
+     - 9,357
 
-Records: r01_taps.rst (R01), r02_place_noscan.rst (R02), r03_cts_delay_buffers.rst (R03), r04_sram_pin_access.rst (R04 and R07), r08_first_route.rst (R08), r09_first_signoff.rst (R09), r10_second_signoff.rst (R10), r11_signoff_pass.rst (R11), r12_clock_tree.rst (R12), r13_wire_rc.rst (R13), r14_eco_round.rst (R14), r15_clean_signoff_r11_flow.rst (R15), r16_clean_new_tree.rst (R16), r17_release_signoff.rst (R17), r18_views_readback.rst (R18, the hand-off views of R17 read back). The figures of R09 to R11 and R15 to R17 are sign-off's own; signoff.csv holds R17's, which the record check compares. R14 drove the ECO stage through a real repair on the R11 database with a raised hold target; R16 and R17 show it closing real setup misses.
+Records: r01_taps.rst (R01), r02_place_noscan.rst (R02), r03_cts_delay_buffers.rst (R03), r04_sram_pin_access.rst (R04 and R07), r08_first_route.rst (R08), r09_first_signoff.rst (R09), r10_second_signoff.rst (R10), r11_signoff_pass.rst (R11), r12_clock_tree.rst (R12), r13_wire_rc.rst (R13), r14_eco_round.rst (R14), r15_clean_signoff_r11_flow.rst (R15), r16_clean_new_tree.rst (R16), r17_release_signoff.rst (R17), r18_views_readback.rst (R18, the hand-off views of R17 read back), r19_repeatable_build.rst (R19), r20_tree_and_scan_order.rst (R20), r21_new_tree_routed.rst (R21), r22_sram_clock_ahead.rst (R22), r23_hold_cells_clean_build.rst (R23), r24_repeat_from_tree_stage.rst (R24), r25_release_1_1.rst (R25). The figures of R09 to R11, R15 to R17, R23 and R25 are sign-off's own; signoff.csv holds R25's, which the record check compares. R14 drove the ECO stage through a real repair on the R11 database with a raised hold target; R16 and R17 show it closing real setup misses.

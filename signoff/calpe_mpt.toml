@@ -176,3 +176,18 @@ max = 9500.0
 [[goal]]
 figure = "power_mw"
 max = 66.59
+
+# HAND-OFF VIEWS
+# Committed from the release run (make views); each run compares them with
+# the ones it has just built.
+[[rebuilt]]
+committed = "views/calpe_mpt.lef"
+built = "build/calpe_mpt/views/calpe_mpt.lef"
+
+[[rebuilt]]
+committed = "views/calpe_mpt_slow.lib"
+built = "build/calpe_mpt/views/calpe_mpt_slow.lib"
+
+[[rebuilt]]
+committed = "views/calpe_mpt_fast.lib"
+built = "build/calpe_mpt/views/calpe_mpt_fast.lib"

@@ -2,53 +2,79 @@
 
 Calpe-MPT is the monopulse pointing tracker of a flat-panel OFDM satellite terminal SoC. It takes the four FFT output streams of the subarray quadrants, estimates each quadrant's channel from the scattered pilots, forms the sum beam and the azimuth and elevation difference beams, and closes a second-order loop on the two phase slopes that steer the array. It is hardened as one flat ASAP7 macro, `calpe_mpt`, with eight SRAMs, at a 1.0625 GHz compute clock. The SoC carries two copies, one per tracked beam.
 
-![Routed layout, run R17](runs/img/r17_final.png)
+![Routed layout, run R25](runs/img/r25_final.png)
 
-The picture shows the routed design of run R17: the memory band in the west (symbol and estimate memories of q0 and q2 in the first two columns, q1 and q3 in the next two), the logic channels between them, and the beamformer, correlator, divider and loop filter east of the band.
+The picture shows the routed design of run R25: the memory band in the west (symbol and estimate memories of q0 and q2 in the first two columns, q1 and q3 in the next two), the logic channels between them, and the beamformer, correlator, divider and loop filter east of the band.
+
+## Release 1.1
+
+This is release 1.1 of the block. It changes the flow, its checks and the hand-off views, not the RTL or the outline, and recovers area and power in the clock tree, the scan order and the hold repair. Its figures come from run R25, `make signoff SIGNOFF_ARGS=--record THREADS=8` from a clean clone of commit 132e8a2 with an empty build folder, as one command. R25 gives SIGNOFF PASS (`signoff run signoff/calpe_mpt.toml`, both modes, SS, TT and FF) with the release 1.1 goals, and every own check passes. The commit that follows it adds R25's views under `views/` with their `[[rebuilt]]` entries, R25's figures in runs/signoff.csv and the run records. On R25's build folder at that commit, `make signoff SIGNOFF_ARGS=--release` rebuilt nothing and gives SIGNOFF PASS under the release bars, with the lock, the rebuilt views and the record judged too (runs/r25_release_1_1.rst). Figures that rest on the SRAMs' typical-only views are estimates.
+
+What changed from release 1.0:
+
+- The clock tree has a pin buffer beside `clk`, a BUFx24 trunk with wide spacing on its upper half, lighter gate taps, leaf buffers sized in 1 to 15 ps steps, and clock wire RC fitted to the trunk (runs/r20_tree_and_scan_order.rst).
+- The scan chains are ordered again once the tree is built, by clock leaf and from later to earlier arrival, and the order file is traced from each `scan_in` port after the last stitch.
+- Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which give about twice a BUFx2's delay in one cell (runs/r23_hold_cells_clean_build.rst). The hold margin at global route is 12 ps, set from the residual against extraction measured on the new tree (runs/r21_new_tree_routed.rst).
+- The ECO stage reads the port paths as sign-off does, repairs hold, slew and capacitance on the extracted wires in up to two passes, and fails if hold stays under 6 ps, setup under zero, or a pin over its slew or capacitance limit.
+- Every tool runs with address-space randomization off and detailed routing at eight threads, so that a build repeats (runs/r19_repeatable_build.rst, runs/r24_repeat_from_tree_stage.rst).
+- The abstract LEF gives `clk` and `hclk` as `USE CLOCK`, and each pin's Liberty arcs are sorted so that a model repeats.
+
+| Release 1.1 goal | Bar | R17 (release 1.0) | R25 (release 1.1) |
+|---|---|---|---|
+| Hold slack at FF, sign-off, ports included | at least 6 ps | +5.4 ps | +7.8 ps |
+| Cell area | at most 9,500 um² | 9,678.7 um² | 9,357.2 um² |
+| Power in the workload | at most 66.59 mW | 66.59 mW | 65.89 mW |
+| Hold buffers on scan inputs (checks/hold_buffers.tcl) | at most 800 | 3,258 | 91 |
+| Hold buffers in all (checks/hold_buffers.tcl) | at most 3,500 | 6,367 | 1,572 |
+| Skew in `clk` at SS, sign-off (aim) | at most 30 ps | 54.2 ps | 36.3 ps, missed |
+| Mean insertion of `clk`, SS / FF, sign-off (aim) | below R17's | 263.7 / 159.0 ps | 270.4 / 168.5 ps, missed |
+
+The first three are goals in signoff/calpe_mpt.toml, which sign-off judges on every run, and the hold-buffer bars are the own check's. The two aims are not met and are listed under Open below. No check judges them, so they have no row in signoff/pending.
 
 ## Release 1.0
 
-This is release 1.0 of the block. Its figures come from run R17, `make signoff` from a clean checkout of commit bad9613 with an empty build folder, as one command. Before its views stage ran, the checkout was brought to commit 6ecd638, which changed only the views script, so every stage up to the GDS ran as committed at bad9613. R17 gives SIGNOFF PASS (`signoff run signoff/calpe_mpt.toml`, both modes, SS, TT and FF) and every own check passes. On R17's database, at commit 5b775ec, which adds the committed views and R17's record, `make signoff SIGNOFF_ARGS=--release` rebuilt nothing, and gives SIGNOFF PASS under the release bars with the lock, the rebuilt views and the record judged too (runs/r17_release_signoff.rst). Figures that rest on the SRAMs' typical-only views are estimates.
+Release 1.0 stays buildable from its own commits. Its figures come from run R17, `make signoff` from a clean checkout of commit bad9613 with an empty build folder, as one command. Before its views stage ran, the checkout was brought to commit 6ecd638, which changed only the views script. R17 gave SIGNOFF PASS, and at commit 5b775ec, which added R17's views and record, `make signoff SIGNOFF_ARGS=--release` on R17's build folder rebuilt nothing and passed (runs/r17_release_signoff.rst). Commit 17d5acd gave the release's README and 87df513 its last record.
 
-The RTL is frozen at commit d551ef8 (the last change to `rtl/`). The outline is fixed from that netlist, scan-replaced, with the SRAMs at 52% starting utilization and 1.6:1: a die of 231.606 x 146.070 um (33,831 um²) with a core of 229.446 x 143.910 um (33,020 um²), long side east-west. The locked limits hold the die area as a goal.
+That SIGNOFF PASS holds for R17's build only. A later clean rebuild of commit 87df513 gave SIGNOFF FAIL with the `rebuilt` check failed: every figure through global route came out as in R17, but detailed routing took 502 of 76,990 nets another way, and the rebuilt views differed from the committed ones by up to 1.2% (`fft0_valid` setup 115.22 against 113.90 ps), with setup +10.2 ps and hold +4.7 ps at sign-off (runs/r19_repeatable_build.rst). The release 1.0 flow ran its tools with address-space randomization on, and the router orders some of its work by address. Release 1.1's flow repeats instead.
 
 ## Targets
 
 Figures name the run that made them (runs/README.rst). Figures that rest on the SRAMs' typical-only views (paths through the SRAMs, power, IR drop) are estimates.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Compute clock | 1.0625 GHz at SS, 0.63 V, 100 C with 5% OCV; hold at FF | setup +13.4 ps at SS; hold +5.4 ps at FF (worst, a `scan_in` port), +10.6 ps between registers | R17, sign-off |
-| Fabric clock | 400 MHz | `hclk` setup +789.2 ps at SS, hold +14.1 ps at FF | R17, sign-off |
-| Scan shift | 100 MHz, full scan | shift mode setup +7,146.9 ps (`clk`) and +7,157.8 ps (`hclk`) at SS, hold +5.4 ps at FF; 7,018 scan flops in 9 chains; shift simulation passes | R17, sign-off and checks/scan_shift.sh |
-| Latency, last bin to steering update | at most 1,202 cycles | 1,074 cycles | R17, sign-off goals |
-| Throughput | 100% of offered bins | 100% | R17, sign-off goals |
-| SLVT share of cells | at most 35% | 2.34% | R17, checks/vt_mix.tcl |
-| Starting utilization | 52%, 1.6:1 outline | 52.0%, core 1.59:1; 55.3% after routing | R17, checks/floorplan.tcl |
-| Outline | fixed at RTL freeze | die 33,831 um², within the locked goal | R17, sign-off goals |
-| Cells | about 50,000, at most 100,000 | 66,346 synthesized (TAPS 2), 76,045 placed | R17, sign-off |
-| Static IR drop | at most 2% per rail | 1.33% (9.28 mV) on VDD at TT | R17, sign-off |
-| Routing layers | M1 to M7, a third of M7 kept | no signal above M7; 1,207 of 3,619 M7 tracks kept, no signal in them, open in the abstract LEF | R17, sign-off, checks/floorplan.tcl and checks/lef_abstract.tcl |
-| Port registers | sum and steering within 30 ps of the mean clock arrival | within 16.5 ps (sum) and 4.1 ps (steering) at SS | R17, checks/clock_skew.tcl |
-| Slew and capacitance | Liberty limits | met | R17, sign-off |
-| DRC, LVS | no class of error beyond a stock block's | no marker beyond the stock classes; LVS passes | R17, sign-off |
-| Power | (for the record) | 66.6 mW in the workload at TT: 26.5 mW in the standard cells (clock network 4.6, flops 9.3, logic 10.2, buffers 2.4) and 40.0 mW on the SRAMs, their typical-only Liberty power (24.0) plus the specification's 16 mW that sign-off adds to it | R17, sign-off and checks/power_breakdown.py |
+| Target | Specification | Release 1.1, R25 | Release 1.0, R17 | Source |
+|---|---|---|---|---|
+| Compute clock | 1.0625 GHz at SS, 0.63 V, 100 C with 5% OCV; hold at FF | setup +8.6 ps at SS; hold +7.8 ps at FF (worst, an SRAM's write data), +9.1 ps at the ports (worst, `fft2_last`) | setup +13.4 ps; hold +5.4 ps (`scan_in[5]`), +10.6 ps between registers | sign-off |
+| Fabric clock | 400 MHz | `hclk` setup +722.1 ps at SS, hold +10.9 ps at FF | +789.2 / +14.1 ps | sign-off |
+| Scan shift | 100 MHz, full scan | shift mode setup +142.6 ps at SS (the `rst_n` bound), hold +7.8 ps at FF; 7,018 scan flops in 9 chains; shift simulation passes | setup +143.1 ps (the `rst_n` bound), hold +5.4 ps | sign-off and checks/scan_shift.sh |
+| Latency, last bin to steering update | at most 1,202 cycles | 1,074 cycles | 1,074 | sign-off goals |
+| Throughput | 100% of offered bins | 100% | 100% | sign-off goals |
+| SLVT share of cells | at most 35% | 2.60% | 2.34% | checks/vt_mix.tcl |
+| Starting utilization | 52%, 1.6:1 outline | 52.0%, core 1.59:1; 54.3% after routing | 55.3% after routing | checks/floorplan.tcl |
+| Outline | fixed at RTL freeze | die 33,831 um², within the locked goal | the same | sign-off goals |
+| Cells | about 50,000, at most 100,000 | 66,346 synthesized (TAPS 2), 71,435 placed | 76,045 placed | sign-off |
+| Static IR drop | at most 2% per rail | 1.24% (8.65 mV) on VDD at TT | 1.33% | sign-off |
+| Routing layers | M1 to M7, a third of M7 kept | no signal above M7; 1,207 of 3,619 M7 tracks kept, no signal in them, open in the abstract LEF | the same | sign-off, checks/floorplan.tcl and checks/lef_abstract.tcl |
+| Port registers | sum and steering within 30 ps of the mean clock arrival | within 10.8 ps (sum) and 2.6 ps (steering) at SS | 16.5 / 4.1 ps | checks/clock_skew.tcl |
+| Slew and capacitance | Liberty limits | met | met | sign-off |
+| DRC, LVS | no class of error beyond a stock block's | no marker beyond the stock classes; LVS passes | the same | sign-off |
+| Power | (for the record) | 65.89 mW in the workload at TT: 25.85 mW in the standard cells (clock network 4.22) and 40.04 mW on the SRAMs, their typical-only Liberty power plus the specification's 16 mW that sign-off adds to it | 66.6 mW (clock network 4.60) | sign-off |
 
 ## Closed and open
 
-Closed in this release:
+Closed in release 1.1:
 
-- Function, bench, mutants (27 of 30 and 20 of 20) and coverage (100% of lines and branches), with an AHB read of a state word with a double error checked against the interface note.
-- Sign-off of the whole flow from a clean checkout (R17), the project's own checks, the release bars, and the hand-off views: abstract LEF with the kept M7 tracks open, Liberty at SS and FF, netlists, SPEF and SDC (doc/integration.rst).
-- The clock tree without the builder's delay buffers taken out by name, the wire RC fitted to the extraction, and hold repair set from that correlation: 9,370 hold buffers in R15 fell to 6,367 in R17, and the skew in `clk` from 74.1 to 54.2 ps (runs/r12_clock_tree.rst, runs/r13_wire_rc.rst).
-- The ECO stage on real repairs: R16 and R17 closed setup misses on the extracted wires and routed again with no violation.
+- The hold buffers at their causes: the scan order from the tree and the delay cells took them from 6,367 to 1,572 (91 on scan inputs), the placed cells from 76,045 to 71,435 and the cell area from 9,678.7 to 9,357.2 um², with hold at least 6 ps everywhere on sign-off's extracted figure.
+- Skew in `clk` from 54.2 to 36.3 ps, clock power from 4.60 to 4.22 mW.
+- A repeatable build: two builds from one tree-stage database gave equal routed DEF, equal final netlists and equal views (R24), and the clean builds R23 and R25 of two commits with the same routing stage gave byte-equal routed DEF.
+- The ECO stage's own stop on hold below 6 ps, setup below zero and slew or capacitance misses.
 
 Open or not met:
 
-- Skew in `clk` is 54.2 ps at SS (R17), above the aim of 30 ps for this release. Three different attempts in R12 reached 44 to 36 ps on placement parasitics. The ungated tree alone spreads over about 30 ps, later at the west edge behind the memory band, and a gated group lands within half a delay buffer (11 ps) of its target. The specification's own bound, port registers within 30 ps of the mean arrival, is met.
-- Hold at the ports at FF is +5.4 ps at `scan_in[5]` and +6.6 ps at `fft3_data[16]` with a minimum input delay of zero, so the SoC's paths to those pins carry the rest. Hold between registers (+10.6 ps) keeps the 4 to 6 ps that flat timing at the top loses.
+- Skew in `clk` is 36.3 ps at SS on sign-off's figure, above the aim of 30 ps. R20's three tree trials read 63.3, 39.9 and 31.5 ps at the tree stage, and the third, which the flow took, 30.3 ps by the own check. The tree is balanced on estimated wires, and the extracted wires add about 6 ps (30.6 ps by the own check on R25's database, 36.3 ps in sign-off). The specification's own bound, port registers within 30 ps of the mean arrival, is met.
+- Mean insertion of `clk` is 270.4 ps at SS and 168.5 ps at FF, above R17's 263.7 and 159.0 ps. The 23 clock gates' tap buffers still lift the ungated tree's target by about 30 ps. A shared tap buffer per net would cut that and was not tried.
+- Most hold buffers now sit on the SRAM inputs (1,052), since each SRAM is clocked about 50 ps after the registers that write it and needs 50 ps of hold. Clocking the SRAMs earlier from the register tree raised the skew to 93 ps (R22); a balanced branch of their own was not tried.
 - Paths through the SRAMs, the SRAMs' power and the IR drop rest on the kit's typical-only SRAM views and are estimates.
-- Not run here: a top-level route over the abstract, flat timing of two copies at a top, antenna data in the LEF, and timing models of shift mode. Sign-off's DRC ran on 72 of the die's 360 windows, as it draws them.
+- Not run here: a top-level route over the abstract, flat timing of two copies at a top, antenna data in the LEF, and timing models of shift mode. Sign-off's DRC ran on 72 of the die's 360 windows, as it draws them. The views of release 1.1 were not read back under a two-copy netlist as R18 did for release 1.0.
 
 ## Documents
 
@@ -62,7 +88,7 @@ Open or not met:
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is its sign-off, and Yosys (with read_slang), OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, ImageMagick (`magick`, for the run pictures), Python 3 with pytest, and the ASAP7 platform files of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
+The project needs the machine's `signoff` command, which is its sign-off, and Yosys (with read_slang), OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, ImageMagick (`magick`, for the run pictures), `setarch` (util-linux), Python 3 with pytest, and the ASAP7 platform files of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 ## Test
 
@@ -70,6 +96,6 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 
 ## Build
 
-`make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco` and `make final` build the stages into `build/calpe_mpt/`, a database after each. A stage is redone when the content of its scripts changes (flow/stamp.sh), not their dates. `make views` writes the hand-off views into `build/calpe_mpt/views/`: GDS, abstract LEF, Liberty timing models at SS and at FF (each from a session of its own corner), the netlists with and without supplies, SPEF and both SDC files. `make signoff` builds all of it from a clean checkout, runs the sign-off command and then the own checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv and `SIGNOFF_ARGS=--release` applies the release bars. `make cases` regenerates the bench's cases from the model. `build/` holds every result and is not committed.
+`make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco` and `make final` build the stages into `build/calpe_mpt/`, a database after each. A stage is redone when the content of its scripts changes (flow/stamp.sh), not their dates. Every tool runs under `setarch -R`, with address-space randomization off, and detailed routing runs at eight threads whatever `THREADS` says, since the router's result depends on both. `make views` writes the hand-off views into `build/calpe_mpt/views/`: GDS, abstract LEF, Liberty timing models at SS and at FF (each from a session of its own corner), the netlists with and without supplies, SPEF and both SDC files. `make signoff` builds all of it from a clean checkout, runs the sign-off command and then the own checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv and `SIGNOFF_ARGS=--release` applies the release bars. `make cases` regenerates the bench's cases from the model. `build/` holds every result and is not committed.
 
-The project's own checks, for what `signoff` does not measure, are in `checks/`: the floorplan targets, the scan shift simulation through every chain, the four-state reset simulation, the Vt mix, the clock skew at the port registers, the abstract LEF against the database, and the power by class of cell.
+The project's own checks, for what `signoff` does not measure, are in `checks/`: the floorplan targets, the scan shift simulation through every chain against the traced order file, the four-state reset simulation, the Vt mix, the clock skew at the port registers, the abstract LEF against the database, the hold buffers by endpoint class, and the power by class of cell.
