@@ -8,7 +8,7 @@ The picture shows the routed design of run R25: the memory band in the west (sym
 
 ## Release 1.1
 
-This is release 1.1 of the block. It changes the flow, its checks and the hand-off views, not the RTL or the outline, and recovers area and power in the clock tree, the scan order and the hold repair. Its figures come from run R25, `make signoff SIGNOFF_ARGS=--record THREADS=8` from a clean clone of commit 132e8a2 with an empty build folder, as one command. R25 gives SIGNOFF PASS (`signoff run signoff/calpe_mpt.toml`, both modes, SS, TT and FF) with the release 1.1 goals, and every own check passes. The commit that follows it adds R25's views under `views/` with their `[[rebuilt]]` entries, R25's figures in runs/signoff.csv and the run records. On R25's build folder at that commit, `make signoff SIGNOFF_ARGS=--release` rebuilt nothing and gives SIGNOFF PASS under the release bars, with the lock, the rebuilt views and the record judged too (runs/r25_release_1_1.rst). Figures that rest on the SRAMs' typical-only views are estimates.
+This is release 1.1 of the block. It changes the flow, its checks and the hand-off views, not the RTL or the outline, and recovers area and power in the clock tree, the scan order and the hold repair. Its figures come from run R25, `make signoff SIGNOFF_ARGS=--record THREADS=8` from a clean clone of commit 132e8a2 with an empty build folder, as one command. R25 gives SIGNOFF PASS (`signoff run signoff/calpe_mpt.toml`, both modes, SS, TT and FF) with the release 1.1 goals, and every own check passes. The commit that follows it, 2f8faac, adds R25's views under `views/` with their `[[rebuilt]]` entries, R25's figures in runs/signoff.csv and the run records. On R25's build folder at that commit, `make signoff SIGNOFF_ARGS=--release` rebuilt nothing and gives SIGNOFF PASS under the release bars, with the lock, the rebuilt views and the record judged too (runs/r25_release_1_1.rst). Figures that rest on the SRAMs' typical-only views are estimates.
 
 What changed from release 1.0:
 
