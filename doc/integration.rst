@@ -39,9 +39,9 @@ Handover
 In a make-before-break handover, copy A tracks the old beam and copy B is brought onto the new one before A lets go. Every step is a 32-bit word write or read on B's window (registers in the interface note, section Register map):
 
 1. Write ``CONTROL`` = 1 (``enable`` high, ``loop_run`` low). B keeps receiving and playing symbols, and its loop holds, so nothing it computes can overwrite a state word.
-2. Write ``PRBS_SEED`` and ``PILOT_PHASE`` for the new beam's pilots, then ``LOOP_KP``, ``LOOP_KI`` and ``POWER_MIN``. ``PILOT_PHASE`` is an offset to B's own input phase, which software cannot read, so it is found as for a first acquisition. The write restarts the warm-up of eight symbols.
+2. Write ``PRBS_SEED`` and ``PILOT_PHASE`` for the new beam's pilots, then ``LOOP_KP``, ``LOOP_KI`` and ``POWER_MIN``. ``PILOT_PHASE`` is an offset to B's own input phase, which software cannot read, so it is found as for a first acquisition. A write that changes B's offset restarts the warm-up of eight symbols. From release 1.2 on, a write of the offset that B already holds restarts nothing (interface note, section Pilot phase and seed).
 3. Preload ``SLOPE_AZ`` and ``SLOPE_EL`` with the predicted pointing of the new beam, and ``INTEG_AZ`` and ``INTEG_EL`` with its predicted drift. With a zero error the loop adds round(v / 2^16) to θ in every update, so an integrator of 65,536·r makes the slope follow r steps per symbol once the loop runs. B's steering bus carries the preloaded slopes from its next played symbol, because every update reads both slopes for the bus even while the loop holds.
-4. Poll ``STATUS.warm_up`` until it is low, at least eight symbols (9,216 ``clk`` cycles, 8.7 us) after the last ``PILOT_PHASE`` write. ``ERROR_AZ``, ``ERROR_EL`` and ``LOW_POWER_COUNT`` are updated during the warm-up too, so software can judge from them whether B has found the new beam.
+4. Wait at least eight symbols (9,216 ``clk`` cycles, 8.7 us) after the last ``PILOT_PHASE`` write, and poll ``STATUS.warm_up`` until it is low. Where the write left B's offset as it was, ``warm_up`` may already be low, and the first symbols after the write can still use estimates of the old beam, so the wait of eight symbols applies all the same. ``ERROR_AZ``, ``ERROR_EL`` and ``LOW_POWER_COUNT`` are updated during the warm-up too, so software can judge from them whether B has found the new beam.
 5. Write ``CONTROL`` = 3. The loop closes from the next update on. An update already in flight takes ``loop_run`` in its cycle 8, so it may or may not be the first to run.
 6. Once B's errors have settled, the SoC moves the traffic to B's sum beam and steering bus, and writes ``CONTROL`` = 0 on A. A plays the symbol it has open, then stops its sum beam and steering pulses. Its steering bus keeps the last slopes.
 

@@ -209,7 +209,7 @@ All registers are in the compute domain and are 32 bits wide. Unused bits read a
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D50_5401
+     - 0x4D50_5402
      - Block identity and version
    * - 0x004
      - ``CONTROL``
@@ -327,12 +327,32 @@ While ``CONTROL.enable`` is low a first bin opens no symbol, so its bins are ign
 
 The phase in use for a symbol is (input phase + ``PILOT_PHASE``) mod 4, and it is latched with ``PRBS_SEED`` at the earliest first bin, so all four quadrants use one phase and one seed for the whole symbol.
 
-A write to ``PILOT_PHASE`` changes only the offset and never loads the running input phase, so software can correct the alignment at any time. A write to ``PILOT_PHASE`` or ``PRBS_SEED`` that lands inside a symbol takes effect at the next earliest first bin. A write to ``PILOT_PHASE`` restarts the warm-up from that next symbol on. Software can't tell from the ports which symbol a write reaches when it lands within a few cycles of an earliest first bin, so it should write inside a symbol.
+A write to ``PILOT_PHASE`` changes only the offset and never loads the running input phase, so software can correct the alignment at any time. A write to ``PILOT_PHASE`` or ``PRBS_SEED`` that lands inside a symbol takes effect at the next earliest first bin. A ``PILOT_PHASE`` write whose bits 1:0 differ from the offset held before the write also restarts the warm-up from that next symbol on. A write of the held offset changes nothing, so software can rewrite its settings at intervals without disturbing the loop. The new offset and the restart always reach the same symbol. Software can't tell from the ports which symbol a write reaches when it lands within a few cycles of an earliest first bin, so it should write inside a symbol.
+
+Release 1.1 (``ID`` 0x4D50_5401) restarted the warm-up after every ``PILOT_PHASE`` write, also one of the held offset.
+
+Where a ``PILOT_PHASE`` write meets other requests, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Two writes inside one symbol that both change the offset, 0 to 2 and then 2 to 0
+     - The next symbol uses offset 0 again, and it still starts a new warm-up, because the first write changed the offset.
+   * - Two writes inside one symbol, 0 to 2 and then 2 to 2
+     - The next symbol uses offset 2 and starts a new warm-up. The second write changes nothing.
+   * - A write that lands in the cycle of an earliest first bin
+     - The new offset, and the restart if the write changes the offset, reach either the symbol that opens there or the next one. Which one is not fixed, but both reach the same symbol. A write of the held offset changes nothing.
+   * - A write in the first cycle after a compute reset
+     - The access answers ERROR while the compute-in-reset flag is set and performs nothing (section Resets). The first write performed after the reset is compared with the reset value 0, so a write of 0 changes nothing. Any other value reaches the first symbol played after the reset, which is in the warm-up of the reset already, so the warm-up does not last longer.
+   * - A write while ``CONTROL.enable`` is low
+     - The offset is used from the first symbol that opens after ``enable`` rises. That symbol starts a new warm-up whether or not the write changed the offset, because ``enable`` rose.
 
 Warm-up
 -------
 
-After a compute reset, and after any dropped symbol, a first bin seen while ``CONTROL.enable`` is low, a ``PILOT_PHASE`` write (also one that writes the value already held) or a rising ``CONTROL.enable``, the next eight accepted symbols are played in warm-up: the extrapolation age d is forced to 0 and the loop holds, so v and θ do not change, while e is still computed and shown. The warm-up state is latched for each symbol when it is declared ready and travels with it, so a drop or write that occurs while a symbol is being played affects only later symbols. ``STATUS.warm_up`` is high while the next ready symbol would be played in warm-up.
+After a compute reset, and after any dropped symbol, a first bin seen while ``CONTROL.enable`` is low, a ``PILOT_PHASE`` write that changes the offset or a rising ``CONTROL.enable``, the next eight accepted symbols are played in warm-up: the extrapolation age d is forced to 0 and the loop holds, so v and θ do not change, while e is still computed and shown. The warm-up state is latched for each symbol when it is declared ready and travels with it, so a drop or write that occurs while a symbol is being played affects only later symbols. ``STATUS.warm_up`` is high while the next ready symbol would be played in warm-up.
 
 Loop state words
 ----------------

@@ -1,0 +1,15 @@
+A deliberate test bug for ECO 1: the PILOT_PHASE change test is stuck at 1,
+so every write restarts the warm-up, a rewrite of the held offset too, as in
+release 1.1. Planted in the patched copy of mpt_regs.sv.
+
+--- a/build/eco1/src/rtl/mpt_regs.sv
++++ b/build/eco1/src/rtl/mpt_regs.sv
+@@ -144,7 +144,7 @@
+         cfg_pilot_phase <= req_wdata[1:0];
+       end
+       // A rewrite of the held offset (bits 1:0) does not restart the warm-up
+-      cfg_phase_write <= write_pilot_phase & (req_wdata[1:0] != cfg_pilot_phase);
++      cfg_phase_write <= write_pilot_phase & 1'b1;
+       if (write_loop_kp) begin
+         cfg_kp <= req_wdata[15:0];
+       end

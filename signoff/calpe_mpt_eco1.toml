@@ -1,0 +1,59 @@
+include = ["signoff/calpe_mpt.limits.toml", "signoff/calpe_mpt.block.toml"]
+design = "$design"
+patience = 3                       # 75,000 cells: every tool gets three times its usual time
+
+# ECO 1 OF RELEASE 1.1 (RELEASE 1.2)
+# The patched copy of the RTL, model, bench and cases that make builds in
+# build/eco1/src, and the database that eco/eco1_edit.tcl and the ECO and
+# final stages build from release 1.1's final database. The variables let
+# one level's bench run on the other level's netlists (-D design=design.json
+# or -D build=build/calpe_mpt).
+[vars]
+design = "build/eco1/src/design.json"
+build = "build/eco1"
+
+[files]
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
+
+[frozen]
+start = "build/calpe_mpt/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "a functional ECO on release 1.1's signed-off layout: new cells go into free sites, and repair may only add cells"
+
+# TARGETS OF THE ECO
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_removed"
+max = 100
+
+[[goal]]
+figure = "nets_rerouted"
+
+# MUTANTS OF THE CHANGED LINES
+# Sign-off draws its mutants over the whole RTL and reaches the new
+# comparison only by chance, so each mutant of the changed lines is planted
+# here and must fail the bench.
+[[fault]]
+patch = "eco/faults/phase_compare_bit1_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/phase_compare_bit0_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/phase_compare_stuck_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/phase_compare_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/id_release_1_1.patch"
+fails = "bench"
