@@ -162,14 +162,53 @@ The plan for release 1.1 (area and power recovered in the clock tree, the scan o
      - The hold margin at global route was to be cut from a residual measured on the old tree, with nothing to catch a shortfall: R13's 9.8 ps came from the old tree's clock wires, the ECO stage's single pass reached +12.3 against a 17 ps target in R14, and neither the stage nor sign-off failed above zero.
      - serious
      - The residual is measured again on the new tree, the ECO stage takes a second pass, sees the port paths as sign-off does and stops below 6 ps, and sign-off holds a goal of at least 6 ps on hold slack.
-     - runs/r21_new_tree_routed.rst (residual on the new tree), the hold goal in signoff/calpe_mpt.toml and the ECO stage's own stop, which also stops on slew and capacitance misses since R23
+     - runs/r21_new_tree_routed.rst (residual on the new tree), the hold goal in signoff/calpe_mpt.block.toml and the ECO stage's own stop, which also stops on slew and capacitance misses since R23
    * - J4
      - The buffer and area goals could only be met by cutting the hold margin: removing all 3,247 scan-input buffers of R17 still leaves 3,120, above a total of 2,500, and 236.7 um² of recovery leaves 8 um² under a bar of 9,450 for anything a new tree adds.
      - serious
      - A goal of its own on scan-input buffers (at most 800), at most 3,500 hold buffers in all and at most 9,500 um² of cell area, all under the 6 ps hold goal.
-     - checks/hold_buffers.tcl (seen failing on R17's database) and the goals in signoff/calpe_mpt.toml, met in R25 with hold kept at 6 ps
+     - checks/hold_buffers.tcl (seen failing on R17's database) and the goals in signoff/calpe_mpt.block.toml, met in R25 with hold kept at 6 ps
    * - J5
      - The release could not pass at one commit with the views of release 1.0 committed: a LEF with ``USE CLOCK`` and Liberty arcs moved by a new insertion delay differ from them beyond the rebuilt check's 1% or 0.5 ps.
      - serious
      - Release 1.1 takes two commits: one without the rebuilt entries for the clean run with ``--record``, and one with that run's views, entries and record for the ``--release`` run on the same build.
      - runs/r25_release_1_1.rst, which names both commits
+
+Review of the ECO 1 plan
+------------------------
+
+The plan of ECO 1 of release 1.1 (a rewrite of ``PILOT_PHASE`` with its held value no longer restarts the warm-up, and ``ID`` reads 0x4D50_5402) was reviewed against release 1.1's files and the sign-off rules before the ECO was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - The ``phase_seed`` case encodes the old rule. It writes 2 to ``PILOT_PHASE`` in symbol 1 and again in symbol 11, and expects symbols 12 and 13 in warm-up. On the patched RTL the second write changes nothing, so the case fails the ECO's bench, its gate-level runs and its mutants, and the patched case generator stops on its own expectation.
+     - serious
+     - The model's patch rewrites the case in the copy: the rewrite of the held offset in symbol 11 leaves the loop running, and changing writes follow.
+     - The ECO level's bench, and the cross runs in runs/r26_eco1.rst (each level's bench on the other level's netlists) failing on ``phase_seed`` and the runs that read ``ID`` only
+   * - E2
+     - The ECO's repair would move or remove start cells that ``[frozen]`` placement keeps. The incremental route moves neighbouring wires, repair then resizes or removes start cells, and legalization moves the resized ones. Locking every start cell instead makes a resized cell overlap and stops the stage.
+     - serious
+     - Every placed start cell is locked and set ``dont_touch`` from the edit stage through the ECO stage's repair, so repair can only add cells. A start cell that must change would be listed under ``except`` with its reason.
+     - Sign-off's ``frozen`` check on the ECO level (runs/r26_eco1.rst)
+   * - E3
+     - Sign-off's DRC draws nearly the same windows for the ECO level. On ASAP7 the deck runs on 72 of 360 windows drawn from the top's name and a seed, so the ECO level redraws the windows that passed in R25, and a marker left by the ECO's routing can pass unseen.
+     - serious
+     - The record lists the windows that hold new cells or rerouted nets (eco/eco1_changes.py), and ``drc`` runs with further ``--seed`` values until each of them has been drawn.
+     - runs/r26_eco1.rst, with each seed and its verdict
+   * - E4
+     - CI would hold the ECO level to less than release 1.1's level. With only lock, design and bench in CI, a patch whose new comparison no run reaches, or whose mutant survives, lands and shows only hours later in ``make signoff``, and the ECO level gets no early check.
+     - moderate
+     - CI runs lock, design, bench, mutants and coverage on the patched copy, the patched model's tests, and ``--early`` on the ECO level's synthesized netlist.
+     - ``make test`` (target ``eco1-test``) and CI's recorded time in runs/r26_eco1.rst
+   * - E5
+     - The changed lines' mutants would go untested, and one would likely survive. Sign-off draws 30 and 20 mutants over the whole RTL and reaches the new comparison only by chance. The only changing write in the present cases (0 to 2) differs in bit 1 alone, so a mutant that compares only bit 1 survives.
+     - serious
+     - The patched case has changing writes that differ in bit 0 alone and in bit 1 alone, and each mutant of the changed lines (either bit's comparison held equal, the comparison stuck at either value, the old ``ID``) is a ``[[fault]]`` of the ECO level that must fail its bench.
+     - Sign-off's ``faults`` check on the ECO level (five faults in eco/faults)
