@@ -37,23 +37,30 @@ figure = "nets_rerouted"
 # MUTANTS OF THE CHANGED LINES
 # Sign-off draws its mutants over the whole RTL and reaches the new
 # comparison only by chance, so each mutant of the changed lines is planted
-# here and must fail the bench.
+# here and must fail the bench. The copy that a fault runs in leaves out
+# built files of over 1 MB unless named, and the patched phase_seed stimulus
+# is one.
 [[fault]]
 patch = "eco/faults/phase_compare_bit1_only.patch"
 fails = "bench"
+needs = ["build/eco1/src/tests/cases/phase_seed/stim.hex"]
 
 [[fault]]
 patch = "eco/faults/phase_compare_bit0_only.patch"
 fails = "bench"
+needs = ["build/eco1/src/tests/cases/phase_seed/stim.hex"]
 
 [[fault]]
 patch = "eco/faults/phase_compare_stuck_1.patch"
 fails = "bench"
+needs = ["build/eco1/src/tests/cases/phase_seed/stim.hex"]
 
 [[fault]]
 patch = "eco/faults/phase_compare_stuck_0.patch"
 fails = "bench"
+needs = ["build/eco1/src/tests/cases/phase_seed/stim.hex"]
 
 [[fault]]
 patch = "eco/faults/id_release_1_1.patch"
 fails = "bench"
+needs = ["build/eco1/src/tests/cases/phase_seed/stim.hex"]
