@@ -230,6 +230,15 @@ $(ECO)/views/calpe_mpt_slow.lib: $(ECO)/final.gds flow/views.tcl constraints/fun
 $(ECO)/views/calpe_mpt_fast.lib: $(ECO)/views/calpe_mpt_slow.lib
 	BUILD_DIR=$(ECO) VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(ECO)/logs/7_views_fast.log 2>&1 || { rm -f $@; exit 1; }
 
+# Pictures for the run record: the whole layout, and the change with its
+# new cells and nets highlighted.
+.PHONY: eco1-image
+eco1-image: $(ECO)/final.odb
+	flow/image.sh $(ECO)/final.odb $(ECO)/final.png
+	IMAGE_DB=$(ECO)/final.odb IMAGE_PNG=$(ECO)/change_full.png IMAGE_AREA="122 100 184 134" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init eco/eco1_image.tcl > $(ECO)/logs/image.log 2>&1
+	magick $(ECO)/change_full.png -resize 800x -colors 64 $(ECO)/change.png
+
 .PHONY: eco1-synth eco1
 eco1-synth: $(ECO)/1_synth.v
 eco1: $(ECO)/1_synth.v $(ECO)/final.gds $(ECO)/views/calpe_mpt_fast.lib
@@ -242,8 +251,8 @@ eco1: $(ECO)/1_synth.v $(ECO)/final.gds $(ECO)/views/calpe_mpt_fast.lib
 SIGNOFF_ARGS ?=
 # Each level's sign-off and own checks leave their status in the build
 # folder, so that make -j2 can sign off release 1.1 while the ECO is built,
-# and a failure at one level does not stop the other. The ECO level's run
-# waits for release 1.1's, since --record rewrites one file for both.
+# and a failure at one level does not stop the other. With --record the ECO
+# level's run waits for release 1.1's, since both rewrite one file.
 signoff: signoff-release signoff-eco1
 	@for level in release eco1; do \
 	  echo "$$level: sign-off and own checks exit $$(cat build/signoff/$$level.status)"; \
@@ -257,7 +266,7 @@ signoff-release: $(BUILD)/final.gds $(BUILD)/views/calpe_mpt_fast.lib
 	status=0; signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; echo $$status > build/signoff/release.status
 
-signoff-eco1: eco1 signoff-release
+signoff-eco1: eco1 $(if $(findstring --record,$(SIGNOFF_ARGS)),signoff-release)
 	mkdir -p build/signoff
 	rm -f build/signoff/eco1.status
 	status=0; signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \

@@ -10,7 +10,7 @@ that holds a new or changed cell, or a segment or via of a rerouted net that
 the start does not have, is listed. Metal that a rerouted net keeps from
 the start is left out, since it is the start's layout. A
 DRC_FOLDER is the drc folder of a sign-off run (window*.gds): the windows it
-drew are read from the via layer V2 of each file, and the script fails when
+drew are read from the via layers of each file (V2, else V1 or V3), and the script fails when
 a window that holds a change was drawn by none of the folders given.
 
 Run it under a Python that has the klayout module ($PYTHON_EXE).
@@ -22,7 +22,7 @@ import sys
 COLUMNS = 24
 ROWS = 15
 HALO_UM = 1.0
-VIA2 = (25, 0)
+VIAS = ((25, 0), (21, 0), (35, 0))           # V2, V1, V3: clipped to the window
 
 
 def read_def(path):
@@ -121,12 +121,17 @@ def drawn_windows(folder, die, dbu_per_um):
     for path in files:
         layout = kdb.Layout()
         layout.read(path)
-        layer = layout.find_layer(*VIA2)
-        if layer is None:
-            raise SystemExit(f"{path}: no shapes on layer {VIA2}")
-        region = kdb.Region(layout.top_cell().begin_shapes_rec(layer))
+        region = kdb.Region()
+        for via in VIAS:
+            layer = layout.find_layer(*via)
+            if layer is not None:
+                region = kdb.Region(layout.top_cell().begin_shapes_rec(layer))
+            if not region.is_empty():
+                break
         if region.is_empty():
-            raise SystemExit(f"{path}: no shapes on layer {VIA2}")
+            # Placed nowhere, so it covers no window here
+            print(f"{path}: no via in the window, so its place is not known and it counts for none")
+            continue
         box = region.bbox()
         left, bottom = box.left * layout.dbu, box.bottom * layout.dbu
         right, top = box.right * layout.dbu, box.top * layout.dbu

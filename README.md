@@ -6,9 +6,26 @@ Calpe-MPT is the monopulse pointing tracker of a flat-panel OFDM satellite termi
 
 The picture shows the routed design of run R25: the memory band in the west (symbol and estimate memories of q0 and q2 in the first two columns, q1 and q3 in the next two), the logic channels between them, and the beamformer, correlator, divider and loop filter east of the band.
 
+## Release 1.2
+
+Release 1.2 of the block is ECO 1 of release 1.1, built and signed off on a working build but not yet released. A write to `PILOT_PHASE` restarts the warm-up only when its bits 1:0 differ from the offset held before the write, so that software can rewrite its settings at intervals without holding the loop, and `ID` reads 0x4D50_5402 (interface note, sections Pilot phase and seed, Warm-up). Release 1.1's RTL, model, bench and flow scripts stay as they are, so that make still builds release 1.1's database. The ECO is a set of patches in `eco/` for the RTL, the model, the bench and its cases, which make applies to a copy in `build/eco1/src`, and a script (`eco/eco1_edit.tcl`) that adds six cells to release 1.1's final database. The ECO stage, final stage and views scripts of release 1.1 then run on it in `build/eco1`. The level is signed off by `signoff/calpe_mpt_eco1.toml`, which shares release 1.1's limits, port budgets and goals (`signoff/calpe_mpt.block.toml`) and adds a `[frozen]` table, the ECO's own targets and the five faults of the changed lines.
+
+ECO 1 is built and signed off on R25's build folder (run R26, runs/r26_eco1.rst), but it is not yet released. Sign-off of the ECO level passed 29 checks there, the five faults passed once they named the patched stimulus, and `record` waits for a first `--record` run. The clean build of both levels from one command (R27, at commit 92ff047) rebuilt release 1.1 byte for byte with SIGNOFF PASS, and then the ECO's detailed route ran out of memory beside release 1.1's sign-off (runs/r27_release_1_2.rst). The two release commits (a clean `make signoff SIGNOFF_ARGS=--record`, then the views with their `[[rebuilt]]` entries and a `--release` run) are still to be made. Until then the block's signed-off release is 1.1.
+
+| ECO 1 target | Bar | R26 |
+|---|---|---|
+| Hold slack at FF, sign-off, ports included | at least 6 ps | +7.7 ps |
+| Setup slack at SS, sign-off | at least 0 | +9.1 ps |
+| Cell area | at most 9,500 um² | 9,357.9 um² |
+| Power in the workload | at most 66.59 mW | 65.89 mW |
+| Ports, pins, pin order, outline, clock tree and the place of every start cell (`[frozen]`) | unchanged | unchanged, no cell under `except` |
+| Cells added / removed | at most 100 / 100 | 6 / 0 |
+| Nets rerouted | recorded | 105 |
+| Mutants of the changed lines (`[[fault]]`) | each fails the bench | 5 of 5 |
+
 ## Release 1.1
 
-This is release 1.1 of the block. It changes the flow, its checks and the hand-off views, not the RTL or the outline, and recovers area and power in the clock tree, the scan order and the hold repair. Its figures come from run R25, `make signoff SIGNOFF_ARGS=--record THREADS=8` from a clean clone of commit 132e8a2 with an empty build folder, as one command. R25 gives SIGNOFF PASS (`signoff run signoff/calpe_mpt.toml`, both modes, SS, TT and FF) with the release 1.1 goals, and every own check passes. The commit that follows it, 2f8faac, adds R25's views under `views/` with their `[[rebuilt]]` entries, R25's figures in runs/signoff.csv and the run records. On R25's build folder at that commit, `make signoff SIGNOFF_ARGS=--release` rebuilt nothing and gives SIGNOFF PASS under the release bars, with the lock, the rebuilt views and the record judged too (runs/r25_release_1_1.rst). Figures that rest on the SRAMs' typical-only views are estimates.
+Release 1.1 stays buildable: `make` builds its database in `build/calpe_mpt`, and sign-off still passes on it with its committed views. It changes the flow, its checks and the hand-off views, not the RTL or the outline, and recovers area and power in the clock tree, the scan order and the hold repair. Its figures come from run R25, `make signoff SIGNOFF_ARGS=--record THREADS=8` from a clean clone of commit 132e8a2 with an empty build folder, as one command. R25 gives SIGNOFF PASS (`signoff run signoff/calpe_mpt.toml`, both modes, SS, TT and FF) with the release 1.1 goals, and every own check passes. The commit that follows it, 2f8faac, adds R25's views under `views/` with their `[[rebuilt]]` entries, R25's figures in runs/signoff.csv and the run records. On R25's build folder at that commit, `make signoff SIGNOFF_ARGS=--release` rebuilt nothing and gives SIGNOFF PASS under the release bars, with the lock, the rebuilt views and the record judged too (runs/r25_release_1_1.rst). Figures that rest on the SRAMs' typical-only views are estimates.
 
 What changed from release 1.0:
 
@@ -61,6 +78,12 @@ Figures name the run that made them (runs/README.rst). Figures that rest on the 
 
 ## Closed and open
 
+Done for release 1.2 (not yet released):
+
+- ECO 1 on release 1.1's signed-off layout (R26): six added cells and none removed, resized or moved, proved equal to the resynthesized patched RTL, with setup, hold, area and power within release 1.1's goals.
+- The `phase_seed` case of the patched bench rewrites the held offset and then changes bit 0 alone and bit 1 alone. Each level's bench fails on the other level's netlists in `phase_seed`, `ahb` and `reset_compute` (the runs that check `ID`) and in no other run (runs/r26_eco1.rst).
+- The three mutants that survived release 1.1's bench are argued in tb/README.rst: none changes a port in functional mode with `scan_en` low, as the interface note specifies it, so no case was added and they stay listed.
+
 Closed in release 1.1:
 
 - The hold buffers at their causes: the scan order from the tree and the delay cells took them from 6,367 to 1,572 (91 on scan inputs), the placed cells from 76,045 to 71,435 and the cell area from 9,678.7 to 9,357.2 um², with hold at least 6 ps everywhere on sign-off's extracted figure.
@@ -69,6 +92,10 @@ Closed in release 1.1:
 - The ECO stage's own stop on hold below 6 ps, setup below zero and slew or capacitance misses.
 
 Open or not met:
+
+- Release 1.2 is not released: the clean build of both levels (R27) stopped in the ECO's detailed route for memory, so the ECO level has no clean sign-off, no `record` rows, no committed views and no `--release` run. Its views were read back under a two-copy netlist only on R26's build, whose figures are not recorded here.
+- ECO 1's detailed route moved the wires of neighbouring nets as well: 105 nets changed, among them the root nets of six gated clocks, and new metal lies in 68 of the die's 360 DRC windows. Sign-off draws 72 windows a run. The default seed and seeds 1 to 36 all passed on R26's GDS and drew 67 of the 68 windows; window (11,0) was drawn by none (runs/r26_eco1.rst).
+- In R26 the ECO's edit stage once stopped after a clean routing round, although the round had written its database. The cause was not found, and the stage now reports each round.
 
 - Skew in `clk` is 36.3 ps at SS on sign-off's figure, above the aim of 30 ps. R20's three tree trials read 63.3, 39.9 and 31.5 ps at the tree stage, and the third, which the flow took, 30.3 ps by the own check. The tree is balanced on estimated wires, and the extracted wires add about 6 ps (30.6 ps by the own check on R25's database, 36.3 ps in sign-off). The specification's own bound, port registers within 30 ps of the mean arrival, is met.
 - Mean insertion of `clk` is 270.4 ps at SS and 168.5 ps at FF, above R17's 263.7 and 159.0 ps. The 23 clock gates' tap buffers still lift the ungated tree's target by about 30 ps. A shared tap buffer per net would cut that and was not tried.
@@ -92,10 +119,10 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 
 ## Test
 
-`make test` is the test command that CI (`.ci/run`) calls. It runs the model tests, `signoff run signoff/calpe_mpt.toml --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database and the floorplan check (`checks/floorplan.tcl`). Open items would stand in `signoff/pending`, a row each with its reason; there is none at this release.
+`make test` is the test command that CI (`.ci/run`) calls. It runs the model tests, `signoff run signoff/calpe_mpt.toml --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database and the floorplan check (`checks/floorplan.tcl`). For the ECO level it runs the patched model's tests, `signoff run signoff/calpe_mpt_eco1.toml --only lock,design,bench,mutants,coverage` on the patched copy and `--early` on the patched synthesized netlist. A clean run of CI took 20 minutes at commit 1dd938e with other builds sharing the machine. Open items would stand in `signoff/pending`, a row each with its reason; there is none at this release.
 
 ## Build
 
-`make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco` and `make final` build the stages into `build/calpe_mpt/`, a database after each. A stage is redone when the content of its scripts changes (flow/stamp.sh), not their dates. Every tool runs under `setarch -R`, with address-space randomization off, and detailed routing runs at eight threads whatever `THREADS` says, since the router's result depends on both. `make views` writes the hand-off views into `build/calpe_mpt/views/`: GDS, abstract LEF, Liberty timing models at SS and at FF (each from a session of its own corner), the netlists with and without supplies, SPEF and both SDC files. `make signoff` builds all of it from a clean checkout, runs the sign-off command and then the own checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv and `SIGNOFF_ARGS=--release` applies the release bars. `make cases` regenerates the bench's cases from the model. `build/` holds every result and is not committed.
+`make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco` and `make final` build the stages into `build/calpe_mpt/`, a database after each. A stage is redone when the content of its scripts changes (flow/stamp.sh), not their dates. Every tool runs under `setarch -R`, with address-space randomization off, and detailed routing runs at eight threads whatever `THREADS` says, since the router's result depends on both. `make views` writes the hand-off views into `build/calpe_mpt/views/`: GDS, abstract LEF, Liberty timing models at SS and at FF (each from a session of its own corner), the netlists with and without supplies, SPEF and both SDC files. `make signoff` builds all of it from a clean checkout, runs the sign-off command and then the own checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv and `SIGNOFF_ARGS=--release` applies the release bars. `make eco1` applies the ECO's patches to the copy, synthesizes it, and builds the ECO level from release 1.1's final database into `build/eco1/`, with its views in `build/eco1/views/`. `make signoff` signs off both levels and runs the own checks on both databases, and builds the ECO after release 1.1's sign-off. `make -j2 signoff` overlaps them, but the ECO's detailed route then needs more memory than 48 GB leave (R27). `make cases` regenerates the bench's cases from the model. `build/` holds every result and is not committed.
 
 The project's own checks, for what `signoff` does not measure, are in `checks/`: the floorplan targets, the scan shift simulation through every chain against the traced order file, the four-state reset simulation, the Vt mix, the clock skew at the port registers, the abstract LEF against the database, the hold buffers by endpoint class, and the power by class of cell.
