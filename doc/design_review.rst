@@ -201,7 +201,7 @@ The plan of ECO 1 of release 1.1 (a rewrite of ``PILOT_PHASE`` with its held val
      - Sign-off's DRC draws nearly the same windows for the ECO level. On ASAP7 the deck runs on 72 of 360 windows drawn from the top's name and a seed, so the ECO level redraws the windows that passed in R25, and a marker left by the ECO's routing can pass unseen.
      - serious
      - The record lists the windows that hold new cells or rerouted nets (eco/eco1_changes.py), and ``drc`` runs with further ``--seed`` values until each of them has been drawn.
-     - runs/r26_eco1.rst, with each seed and its verdict
+     - runs/r26_eco1.rst (default seed and seeds 1 to 36) and runs/r28_release_1_2.rst (seed 60), with each seed and its verdict. Together they drew all 68 windows with new metal, and each passed.
    * - E4
      - CI would hold the ECO level to less than release 1.1's level. With only lock, design and bench in CI, a patch whose new comparison no run reaches, or whose mutant survives, lands and shows only hours later in ``make signoff``, and the ECO level gets no early check.
      - moderate

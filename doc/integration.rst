@@ -1,7 +1,7 @@
 Calpe-MPT integration notes
 ===========================
 
-Calpe-MPT is hardened as one flat ASAP7 macro, ``calpe_mpt``, of 231.606 x 146.070 um with eight SRAMs inside, 295 signal pins on M4 and M5 and its supply pins on M9. The SoC places two copies, one per tracked beam. The ports and registers are specified in the Calpe-MPT interface note and the function in the Calpe-MPT plan. Figures here come from the release run R25 of release 1.1 (``make signoff`` from a clean checkout, SIGNOFF PASS) unless another run is named, and those that rest on the SRAMs' typical-only views are estimates.
+Calpe-MPT is hardened as one flat ASAP7 macro, ``calpe_mpt``, of 231.606 x 146.070 um with eight SRAMs inside, 295 signal pins on M4 and M5 and its supply pins on M9. The SoC places two copies, one per tracked beam. The ports and registers are specified in the Calpe-MPT interface note and the function in the Calpe-MPT plan. Figures here come from the release run R25 of release 1.1 (``make signoff`` from a clean checkout, SIGNOFF PASS) unless another run is named, and those that rest on the SRAMs' typical-only views are estimates. Release 1.2 (ECO 1 of release 1.1, run R28) adds six cells and reroutes 105 nets in the same placement, outline, pins and clock tree. Its sign-off figures differ from release 1.1's by under 0.5 ps of slack in functional mode (2.8 ps in shift mode's setup at SS, +139.8 against +142.6 ps), under 0.1 ps of mean clock arrival and 0.7 um² of cell area, so the figures of R25 stand for both releases except where this note gives release 1.2's own.
 
 Two copies
 ----------
@@ -364,4 +364,6 @@ Views
 
 The kit's extraction rules have a single RC corner, so both Liberty models and sign-off at every corner use the same SPEF and differ only in their cells. The SRAMs have one typical view each, which both models take without a derate. Every arc that passes through an SRAM in the Liberty models, the SRAMs' power, and the IR drop therefore rest on typical-only data and are estimates. The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival, so they run only where that command is installed, and elsewhere the budgets above stand in for them.
 
-The abstract LEF and both Liberty models of release 1.1 were written by R25 and are committed in ``views/``, where sign-off's rebuilt check holds each later build to them. The GDS, the netlists, the SPEF and the SDC files are built by the same command and are not committed. Two builds from one tree-stage database wrote the same views (run R24, on R23's database, whose routing R25 shares). Run R18 read release 1.0's abstract and both models back under a netlist with two copies: every signal pin of both copies was connected, and against the port budgets the tightest slacks were +171.9 ps of setup at SS (steering) and +31.1 ps of hold at FF (AHB inputs). That has not been run again on release 1.1's views.
+The abstract LEF and both Liberty models of release 1.1 were written by R25 and are committed in ``views/``, and those of release 1.2 were written by R28 and are committed in ``views/eco1/``. ``make eco1`` builds release 1.2's full set into ``build/eco1/views/``. Sign-off's rebuilt check holds each later build to the committed files. The GDS, the netlists, the SPEF and the SDC files are built by the same commands and are not committed. Release 1.2's abstract LEF is byte-equal to release 1.1's, and its Liberty models differ by at most 1.4 ps in any table value. Two builds from one tree-stage database wrote the same views (run R24).
+
+Run R28 read release 1.2's abstract and each Liberty model back under a netlist with two copies, one session a corner, as R18 did for release 1.0. Every signal pin of both copies was connected. Against the port budgets, with the SoC's port registers clocked at the middle of each model's insertion (251.2 ps for ``clk`` at SS, 159.3 ps at FF), the tightest slacks were +162.1 ps of setup at SS (steering) and +38.6 ps of hold at FF (FFT streams). With the port registers clocked at zero latency instead, the steering outputs miss setup by 89.1 ps at SS and the FFT inputs miss hold by 173.3 ps at SS, so the SoC's tree must allow for the insertion that the models carry.

@@ -111,7 +111,7 @@ Each level's bench on the other's netlists
 DRC windows
 -----------
 
-``eco/eco1_changes.py`` compared R25's and R26's final DEF. New metal of the rerouted nets (1,549 pieces) and the six cells lie in 68 of sign-off's 360 windows (24 columns by 15 rows of 9.65 x 9.74 um). The sign-off run above drew 18 of them with its default seed. ``signoff run signoff/calpe_mpt_eco1.toml --only drc --seed N`` then ran on the same GDS for N = 1 to 36, each with its own ``--out``, and every one passed (``drc 3 of 3 items passed``, 0 violations beyond the stock classes). Together the 37 runs drew 67 of the 68 windows. Window (11,0), at x = 106 to 116 um on the south edge, was drawn by none of them, and its new metal has not been checked by the deck. A 37th seed was stopped before its verdict when the session ended its runs. In two runs one drawn window held no via at all, so its place could not be read from its file, and the script counted it for no window.
+``eco/eco1_changes.py`` compared R25's and R26's final DEF. New metal of the rerouted nets (1,549 pieces) and the six cells lie in 68 of sign-off's 360 windows (24 columns by 15 rows of 9.65 x 9.74 um). The sign-off run above drew 18 of them with its default seed. ``signoff run signoff/calpe_mpt_eco1.toml --only drc --seed N`` then ran on the same GDS for N = 1 to 36, each with its own ``--out``, and every one passed (``drc 3 of 3 items passed``, 0 violations beyond the stock classes). Together the 37 runs drew 67 of the 68 windows. Window (11,0), at x = 106 to 116 um on the south edge, was drawn by none of them, and its new metal has not been checked by the deck. Seed 60 drew it later, on the same GDS, and passed (runs/r28_release_1_2.rst). A 37th seed was stopped before its verdict when the session ended its runs. In two runs one drawn window held no via at all, so its place could not be read from its file, and the script counted it for no window.
 
 CI
 --

@@ -17,6 +17,19 @@ synth = "$build/1_synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
+# HAND-OFF VIEWS OF RELEASE 1.2
+[[rebuilt]]
+committed = "views/eco1/calpe_mpt.lef"
+built = "build/eco1/views/calpe_mpt.lef"
+
+[[rebuilt]]
+committed = "views/eco1/calpe_mpt_slow.lib"
+built = "build/eco1/views/calpe_mpt_slow.lib"
+
+[[rebuilt]]
+committed = "views/eco1/calpe_mpt_fast.lib"
+built = "build/eco1/views/calpe_mpt_fast.lib"
+
 [frozen]
 start = "build/calpe_mpt/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]

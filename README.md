@@ -2,17 +2,17 @@
 
 Calpe-MPT is the monopulse pointing tracker of a flat-panel OFDM satellite terminal SoC. It takes the four FFT output streams of the subarray quadrants, estimates each quadrant's channel from the scattered pilots, forms the sum beam and the azimuth and elevation difference beams, and closes a second-order loop on the two phase slopes that steer the array. It is hardened as one flat ASAP7 macro, `calpe_mpt`, with eight SRAMs, at a 1.0625 GHz compute clock. The SoC carries two copies, one per tracked beam.
 
-![Routed layout, run R25](runs/img/r25_final.png)
+![Routed layout, run R28](runs/img/r28_release_1_2.png)
 
-The picture shows the routed design of run R25: the memory band in the west (symbol and estimate memories of q0 and q2 in the first two columns, q1 and q3 in the next two), the logic channels between them, and the beamformer, correlator, divider and loop filter east of the band.
+The picture shows the routed design of release 1.2 (run R28): the memory band in the west (symbol and estimate memories of q0 and q2 in the first two columns, q1 and q3 in the next two), the logic channels between them, and the beamformer, correlator, divider and loop filter east of the band.
 
 ## Release 1.2
 
-Release 1.2 of the block is ECO 1 of release 1.1, built and signed off on a working build but not yet released. A write to `PILOT_PHASE` restarts the warm-up only when its bits 1:0 differ from the offset held before the write, so that software can rewrite its settings at intervals without holding the loop, and `ID` reads 0x4D50_5402 (interface note, sections Pilot phase and seed, Warm-up). Release 1.1's RTL, model, bench and flow scripts stay as they are, so that make still builds release 1.1's database. The ECO is a set of patches in `eco/` for the RTL, the model, the bench and its cases, which make applies to a copy in `build/eco1/src`, and a script (`eco/eco1_edit.tcl`) that adds six cells to release 1.1's final database. The ECO stage, final stage and views scripts of release 1.1 then run on it in `build/eco1`. The level is signed off by `signoff/calpe_mpt_eco1.toml`, which shares release 1.1's limits, port budgets and goals (`signoff/calpe_mpt.block.toml`) and adds a `[frozen]` table, the ECO's own targets and the five faults of the changed lines.
+Release 1.2 of the block is ECO 1 of release 1.1. A write to `PILOT_PHASE` restarts the warm-up only when its bits 1:0 differ from the offset held before the write, so that software can rewrite its settings at intervals without holding the loop, and `ID` reads 0x4D50_5402 (interface note, sections Pilot phase and seed, Warm-up). Release 1.1's RTL, model, bench and flow scripts stay as they are, so that make still builds release 1.1's database. The ECO is a set of patches in `eco/` for the RTL, the model, the bench and its cases, which make applies to a copy in `build/eco1/src`, and a script (`eco/eco1_edit.tcl`) that adds six cells to release 1.1's final database. The ECO stage, final stage and views scripts of release 1.1 then run on it in `build/eco1`. The level is signed off by `signoff/calpe_mpt_eco1.toml`, which shares release 1.1's limits, port budgets and goals (`signoff/calpe_mpt.block.toml`) and adds a `[frozen]` table, the ECO's own targets and the five faults of the changed lines.
 
-ECO 1 is built and signed off on R25's build folder (run R26, runs/r26_eco1.rst), but it is not yet released. Sign-off of the ECO level passed 29 checks there, the five faults passed once they named the patched stimulus, and `record` waits for a first `--record` run. The clean build of both levels from one command (R27, at commit 92ff047) rebuilt release 1.1 byte for byte with SIGNOFF PASS, and then the ECO's detailed route ran out of memory beside release 1.1's sign-off (runs/r27_release_1_2.rst). The two release commits (a clean `make signoff SIGNOFF_ARGS=--record`, then the views with their `[[rebuilt]]` entries and a `--release` run) are still to be made. Until then the block's signed-off release is 1.1.
+Its figures come from run R28, `make signoff SIGNOFF_ARGS=--record THREADS=8` from a clean clone of commit 9df14a0 with an empty build folder, as one command (runs/r28_release_1_2.rst). R28 rebuilt release 1.1 byte for byte and gave SIGNOFF PASS on both levels, and every own check passed on both databases. The commit that follows it adds the ECO level's views under `views/eco1/` with their `[[rebuilt]]` entries and R28's figures in runs/signoff.csv. On R28's build folder at that commit, `make signoff SIGNOFF_ARGS=--release` rebuilt nothing and gives SIGNOFF PASS on both levels under the release bars, with the lock, the rebuilt views and the record judged too. The ECO itself was first built by hand in R26 (runs/r26_eco1.rst), and R27 was a clean build that ran out of memory.
 
-| ECO 1 target | Bar | R26 |
+| ECO 1 target | Bar | R28 |
 |---|---|---|
 | Hold slack at FF, sign-off, ports included | at least 6 ps | +7.7 ps |
 | Setup slack at SS, sign-off | at least 0 | +9.1 ps |
@@ -21,7 +21,8 @@ ECO 1 is built and signed off on R25's build folder (run R26, runs/r26_eco1.rst)
 | Ports, pins, pin order, outline, clock tree and the place of every start cell (`[frozen]`) | unchanged | unchanged, no cell under `except` |
 | Cells added / removed | at most 100 / 100 | 6 / 0 |
 | Nets rerouted | recorded | 105 |
-| Mutants of the changed lines (`[[fault]]`) | each fails the bench | 5 of 5 |
+| Mutants of the changed lines (`[[fault]]`) | each fail the bench | 5 of 5 |
+| DRC windows that hold new metal | each drawn by a passing run | 68 of 68 (default seed, seeds 1 to 36 and 60) |
 
 ## Release 1.1
 
@@ -58,30 +59,32 @@ That SIGNOFF PASS holds for R17's build only. A later clean rebuild of commit 87
 
 Figures name the run that made them (runs/README.rst). Figures that rest on the SRAMs' typical-only views (paths through the SRAMs, power, IR drop) are estimates.
 
-| Target | Specification | Release 1.1, R25 | Release 1.0, R17 | Source |
-|---|---|---|---|---|
-| Compute clock | 1.0625 GHz at SS, 0.63 V, 100 C with 5% OCV; hold at FF | setup +8.6 ps at SS; hold +7.8 ps at FF (worst, an SRAM's write data), +9.1 ps at the ports (worst, `fft2_last`) | setup +13.4 ps; hold +5.4 ps (`scan_in[5]`), +10.6 ps between registers | sign-off |
-| Fabric clock | 400 MHz | `hclk` setup +722.1 ps at SS, hold +10.9 ps at FF | +789.2 / +14.1 ps | sign-off |
-| Scan shift | 100 MHz, full scan | shift mode setup +142.6 ps at SS (the `rst_n` bound), hold +7.8 ps at FF; 7,018 scan flops in 9 chains; shift simulation passes | setup +143.1 ps (the `rst_n` bound), hold +5.4 ps | sign-off and checks/scan_shift.sh |
-| Latency, last bin to steering update | at most 1,202 cycles | 1,074 cycles | 1,074 | sign-off goals |
-| Throughput | 100% of offered bins | 100% | 100% | sign-off goals |
-| SLVT share of cells | at most 35% | 2.60% | 2.34% | checks/vt_mix.tcl |
-| Starting utilization | 52%, 1.6:1 outline | 52.0%, core 1.59:1; 54.3% after routing | 55.3% after routing | checks/floorplan.tcl |
-| Outline | fixed at RTL freeze | die 33,831 um², within the locked goal | the same | sign-off goals |
-| Cells | about 50,000, at most 100,000 | 66,346 synthesized (TAPS 2), 71,435 placed | 76,045 placed | sign-off |
-| Static IR drop | at most 2% per rail | 1.24% (8.65 mV) on VDD at TT | 1.33% | sign-off |
-| Routing layers | M1 to M7, a third of M7 kept | no signal above M7; 1,207 of 3,619 M7 tracks kept, no signal in them, open in the abstract LEF | the same | sign-off, checks/floorplan.tcl and checks/lef_abstract.tcl |
-| Port registers | sum and steering within 30 ps of the mean clock arrival | within 10.8 ps (sum) and 2.6 ps (steering) at SS | 16.5 / 4.1 ps | checks/clock_skew.tcl |
-| Slew and capacitance | Liberty limits | met | met | sign-off |
-| DRC, LVS | no class of error beyond a stock block's | no marker beyond the stock classes; LVS passes | the same | sign-off |
-| Power | (for the record) | 65.89 mW in the workload at TT: 25.85 mW in the standard cells (clock network 4.22) and 40.04 mW on the SRAMs, their typical-only Liberty power plus the specification's 16 mW that sign-off adds to it | 66.6 mW (clock network 4.60) | sign-off |
+| Target | Specification | Release 1.2, R28 | Release 1.1, R25 | Release 1.0, R17 | Source |
+|---|---|---|---|---|---|
+| Compute clock | 1.0625 GHz at SS, 0.63 V, 100 C with 5% OCV; hold at FF | setup +9.1 ps at SS; hold +7.7 ps at FF (worst, an SRAM input) | setup +8.6 ps at SS; hold +7.8 ps at FF (worst, an SRAM's write data), +9.1 ps at the ports (worst, `fft2_last`) | setup +13.4 ps; hold +5.4 ps (`scan_in[5]`), +10.6 ps between registers | sign-off |
+| Fabric clock | 400 MHz | `hclk` setup +722.1 ps at SS, hold +10.9 ps at FF | `hclk` setup +722.1 ps at SS, hold +10.9 ps at FF | +789.2 / +14.1 ps | sign-off |
+| Scan shift | 100 MHz, full scan | shift mode setup +139.8 ps at SS, hold +7.7 ps at FF; shift simulation passes | shift mode setup +142.6 ps at SS (the `rst_n` bound), hold +7.8 ps at FF; 7,018 scan flops in 9 chains; shift simulation passes | setup +143.1 ps (the `rst_n` bound), hold +5.4 ps | sign-off and checks/scan_shift.sh |
+| Latency, last bin to steering update | at most 1,202 cycles | 1,074 cycles | 1,074 cycles | 1,074 | sign-off goals |
+| Throughput | 100% of offered bins | 100% | 100% | 100% | sign-off goals |
+| SLVT share of cells | at most 35% | 2.60% | 2.60% | 2.34% | checks/vt_mix.tcl |
+| Starting utilization | 52%, 1.6:1 outline | as release 1.1; 54.3% after routing | 52.0%, core 1.59:1; 54.3% after routing | 55.3% after routing | checks/floorplan.tcl |
+| Outline | fixed at RTL freeze | as release 1.1, kept by `[frozen]` | die 33,831 um², within the locked goal | the same | sign-off goals |
+| Cells | about 50,000, at most 100,000 | 65,786 synthesized from the patched RTL; 71,441 placed | 66,346 synthesized (TAPS 2), 71,435 placed | 76,045 placed | sign-off |
+| Static IR drop | at most 2% per rail | 1.24% (8.65 mV) on VDD at TT | 1.24% (8.65 mV) on VDD at TT | 1.33% | sign-off |
+| Routing layers | M1 to M7, a third of M7 kept | as release 1.1; the abstract LEF is byte-equal to release 1.1's | no signal above M7; 1,207 of 3,619 M7 tracks kept, no signal in them, open in the abstract LEF | the same | sign-off, checks/floorplan.tcl and checks/lef_abstract.tcl |
+| Port registers | sum and steering within 30 ps of the mean clock arrival | within 10.8 ps (sum) and 2.6 ps (steering) at SS | within 10.8 ps (sum) and 2.6 ps (steering) at SS | 16.5 / 4.1 ps | checks/clock_skew.tcl |
+| Slew and capacitance | Liberty limits | met | met | met | sign-off |
+| DRC, LVS | no class of error beyond a stock block's | no marker beyond the stock classes in any of 38 draws; LVS passes | no marker beyond the stock classes; LVS passes | the same | sign-off |
+| Power | (for the record) | 65.89 mW in the workload at TT (clock network 4.22) | 65.89 mW in the workload at TT: 25.85 mW in the standard cells (clock network 4.22) and 40.04 mW on the SRAMs, their typical-only Liberty power plus the specification's 16 mW that sign-off adds to it | 66.6 mW (clock network 4.60) | sign-off |
 
 ## Closed and open
 
-Done for release 1.2 (not yet released):
+Closed in release 1.2:
 
-- ECO 1 on release 1.1's signed-off layout (R26): six added cells and none removed, resized or moved, proved equal to the resynthesized patched RTL, with setup, hold, area and power within release 1.1's goals.
+- ECO 1 on release 1.1's signed-off layout: six added cells and none removed, resized or moved, proved equal to the resynthesized patched RTL, with setup, hold, area and power within release 1.1's goals (R26, repeated from a clean checkout in R28).
 - The `phase_seed` case of the patched bench rewrites the held offset and then changes bit 0 alone and bit 1 alone. Each level's bench fails on the other level's netlists in `phase_seed`, `ahb` and `reset_compute` (the runs that check `ID`) and in no other run (runs/r26_eco1.rst).
+- Every DRC window that holds the ECO's new metal has been drawn by a passing DRC run: the default seed and seeds 1 to 36 on R26's GDS drew 67 of the 68, and seed 60 drew the last, (11,0) (runs/r28_release_1_2.rst).
+- The views of release 1.2 were read back under a two-copy netlist, one session a corner, with every signal pin connected. Against the port budgets the tightest slacks are +162.1 ps of setup at SS (steering) and +38.6 ps of hold at FF (FFT streams).
 - The three mutants that survived release 1.1's bench are argued in tb/README.rst: none changes a port in functional mode with `scan_en` low, as the interface note specifies it, so no case was added and they stay listed.
 
 Closed in release 1.1:
@@ -93,15 +96,13 @@ Closed in release 1.1:
 
 Open or not met:
 
-- Release 1.2 is not released: the clean build of both levels (R27) stopped in the ECO's detailed route for memory, so the ECO level has no clean sign-off, no `record` rows, no committed views and no `--release` run. Its views were read back under a two-copy netlist only on R26's build, whose figures are not recorded here.
-- ECO 1's detailed route moved the wires of neighbouring nets as well: 105 nets changed, among them the root nets of six gated clocks, and new metal lies in 68 of the die's 360 DRC windows. Sign-off draws 72 windows a run. The default seed and seeds 1 to 36 all passed on R26's GDS and drew 67 of the 68 windows; window (11,0) was drawn by none (runs/r26_eco1.rst).
-- In R26 the ECO's edit stage once stopped after a clean routing round, although the round had written its database. The cause was not found, and the stage now reports each round.
-
+- ECO 1's detailed route moved the wires of neighbouring nets as well: 105 nets changed, among them the root nets of six gated clocks. Sign-off judged them like every other net and passed.
+- In R26 the ECO's edit stage once stopped after a clean routing round, although the round had written its database. The cause was not found. The stage now reports each round, and it did not happen again in R27 or R28.
 - Skew in `clk` is 36.3 ps at SS on sign-off's figure, above the aim of 30 ps. R20's three tree trials read 63.3, 39.9 and 31.5 ps at the tree stage, and the third, which the flow took, 30.3 ps by the own check. The tree is balanced on estimated wires, and the extracted wires add about 6 ps (30.6 ps by the own check on R25's database, 36.3 ps in sign-off). The specification's own bound, port registers within 30 ps of the mean arrival, is met.
 - Mean insertion of `clk` is 270.4 ps at SS and 168.5 ps at FF, above R17's 263.7 and 159.0 ps. The 23 clock gates' tap buffers still lift the ungated tree's target by about 30 ps. A shared tap buffer per net would cut that and was not tried.
 - Most hold buffers now sit on the SRAM inputs (1,052), since each SRAM is clocked about 50 ps after the registers that write it and needs 50 ps of hold. Clocking the SRAMs earlier from the register tree raised the skew to 93 ps (R22); a balanced branch of their own was not tried.
 - Paths through the SRAMs, the SRAMs' power and the IR drop rest on the kit's typical-only SRAM views and are estimates.
-- Not run here: a top-level route over the abstract, flat timing of two copies at a top, antenna data in the LEF, and timing models of shift mode. Sign-off's DRC ran on 72 of the die's 360 windows, as it draws them. The views of release 1.1 were not read back under a two-copy netlist as R18 did for release 1.0.
+- Not run here: a top-level route over the abstract, flat timing of two copies at a top, antenna data in the LEF, and timing models of shift mode. Sign-off's DRC ran on 72 of the die's 360 windows, as it draws them. The views of release 1.1 were read back under a two-copy netlist only as a comparison in R28, where they gave release 1.2's slacks to within 0.1 ps.
 
 ## Documents
 
@@ -111,7 +112,7 @@ Open or not met:
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
 - `doc/test_plan.rst`: the testbench's runs.
 - `runs/`: the table of runs and a record of each run that decided something.
-- `views/`: the abstract LEF and the Liberty models of the release, generated by `make views`.
+- `views/`: the abstract LEF and the Liberty models of release 1.1, and in `views/eco1/` those of release 1.2, generated by `make views` and `make eco1`.
 
 ## Tools
 
