@@ -133,7 +133,7 @@ The ECO level's abstract LEF and both Liberty models were copied to ``views/eco1
     release: sign-off and own checks exit 0
     eco1: sign-off and own checks exit 0
 
-Every own check passed on both databases again. These files and this record are committed as release 1.2's second commit.
+Every own check passed on both databases again. These files and this record were committed as release 1.2's second commit, ac649f2. CI on a clean clone of that commit passed in 13 minutes 39 seconds.
 
 The ECO level's abstract LEF is byte-equal to release 1.1's, since the ECO put no metal on M7. Its Liberty models differ from release 1.1's by at most 1.4 ps in any table value, and in the area (17,608.9 against 17,608.2 um², SRAMs included).
 

@@ -10,7 +10,7 @@ The picture shows the routed design of release 1.2 (run R28): the memory band in
 
 Release 1.2 of the block is ECO 1 of release 1.1. A write to `PILOT_PHASE` restarts the warm-up only when its bits 1:0 differ from the offset held before the write, so that software can rewrite its settings at intervals without holding the loop, and `ID` reads 0x4D50_5402 (interface note, sections Pilot phase and seed, Warm-up). Release 1.1's RTL, model, bench and flow scripts stay as they are, so that make still builds release 1.1's database. The ECO is a set of patches in `eco/` for the RTL, the model, the bench and its cases, which make applies to a copy in `build/eco1/src`, and a script (`eco/eco1_edit.tcl`) that adds six cells to release 1.1's final database. The ECO stage, final stage and views scripts of release 1.1 then run on it in `build/eco1`. The level is signed off by `signoff/calpe_mpt_eco1.toml`, which shares release 1.1's limits, port budgets and goals (`signoff/calpe_mpt.block.toml`) and adds a `[frozen]` table, the ECO's own targets and the five faults of the changed lines.
 
-Its figures come from run R28, `make signoff SIGNOFF_ARGS=--record THREADS=8` from a clean clone of commit 9df14a0 with an empty build folder, as one command (runs/r28_release_1_2.rst). R28 rebuilt release 1.1 byte for byte and gave SIGNOFF PASS on both levels, and every own check passed on both databases. The commit that follows it adds the ECO level's views under `views/eco1/` with their `[[rebuilt]]` entries and R28's figures in runs/signoff.csv. On R28's build folder at that commit, `make signoff SIGNOFF_ARGS=--release` rebuilt nothing and gives SIGNOFF PASS on both levels under the release bars, with the lock, the rebuilt views and the record judged too. The ECO itself was first built by hand in R26 (runs/r26_eco1.rst), and R27 was a clean build that ran out of memory.
+Its figures come from run R28, `make signoff SIGNOFF_ARGS=--record THREADS=8` from a clean clone of commit 9df14a0 with an empty build folder, as one command (runs/r28_release_1_2.rst). R28 rebuilt release 1.1 byte for byte and gave SIGNOFF PASS on both levels, and every own check passed on both databases. The commit that follows it, ac649f2, adds the ECO level's views under `views/eco1/` with their `[[rebuilt]]` entries and R28's figures in runs/signoff.csv. On R28's build folder at that commit, `make signoff SIGNOFF_ARGS=--release` rebuilt nothing and gives SIGNOFF PASS on both levels under the release bars, with the lock, the rebuilt views and the record judged too. The ECO itself was first built by hand in R26 (runs/r26_eco1.rst), and R27 was a clean build that ran out of memory.
 
 | ECO 1 target | Bar | R28 |
 |---|---|---|
@@ -120,7 +120,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 
 ## Test
 
-`make test` is the test command that CI (`.ci/run`) calls. It runs the model tests, `signoff run signoff/calpe_mpt.toml --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database and the floorplan check (`checks/floorplan.tcl`). For the ECO level it runs the patched model's tests, `signoff run signoff/calpe_mpt_eco1.toml --only lock,design,bench,mutants,coverage` on the patched copy and `--early` on the patched synthesized netlist. A clean run of CI took 20 minutes at commit 1dd938e with other builds sharing the machine. Open items would stand in `signoff/pending`, a row each with its reason; there is none at this release.
+`make test` is the test command that CI (`.ci/run`) calls. It runs the model tests, `signoff run signoff/calpe_mpt.toml --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database and the floorplan check (`checks/floorplan.tcl`). For the ECO level it runs the patched model's tests, `signoff run signoff/calpe_mpt_eco1.toml --only lock,design,bench,mutants,coverage` on the patched copy and `--early` on the patched synthesized netlist. A clean run of CI took 13 minutes 39 seconds at commit ac649f2 (THREADS=4, empty HOME), and 20 minutes at commit 1dd938e with other builds sharing the machine. Open items would stand in `signoff/pending`, a row each with its reason; there is none at this release.
 
 ## Build
 
