@@ -21,7 +21,7 @@ export RTL_INC :=
 # TEST (what CI runs)
 # The function checks, then the flow through placement held to its
 # constraints and floorplan targets.
-test: model function flow-check eco1-test
+test: model function flow-check
 
 # MODEL
 model:
@@ -36,6 +36,7 @@ function:
 flow-check: $(BUILD)/3_place.odb
 	signoff run $(CONFIG) --early $(BUILD)/3_place.odb
 	checks/floorplan.tcl --stitched $(BUILD)/3_place.odb $(BUILD)/checks/floorplan.txt
+	checks/spares.tcl $(BUILD)/3_place.odb $(BUILD)/scan_chains.txt $(BUILD)/checks/spares_placed.txt
 
 # KIT VIEWS
 # Liberty is unpacked into the build folder, since Yosys and ABC read it
@@ -60,7 +61,7 @@ STAMPS := $(BUILD)/stamps
 inputs_synth := flow/setup.tcl flow/synth.tcl design.json $(RTL_FILES)
 inputs_floorplan := flow/setup.tcl flow/floorplan.tcl
 inputs_pdn := flow/setup.tcl flow/pdn.tcl
-inputs_place := flow/setup.tcl flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/scan_order.tcl constraints/func.sdc
+inputs_place := flow/setup.tcl flow/place.tcl flow/spares.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/scan_order.tcl constraints/func.sdc
 inputs_cts := flow/setup.tcl flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl constraints/func.sdc
 inputs_route := flow/setup.tcl flow/route.tcl constraints/func.sdc
 inputs_eco := flow/setup.tcl flow/eco.tcl flow/extract.tcl constraints/func.sdc
@@ -135,113 +136,20 @@ final: $(BUILD)/final.gds
 # OWN CHECKS
 # What sign-off does not measure, on the final database and netlist. Each
 # script writes its figures into build/calpe_mpt/checks/ and fails on a miss.
-# own_checks BUILD_FOLDER SOURCE_ROOT CHAIN_FILE
-define own_checks
-	mkdir -p $(1)/checks
-	status=0; \
-	checks/lef_abstract.tcl $(1)/views/calpe_mpt.lef $(1)/final.odb $(1)/checks/lef_abstract.txt || status=1; \
-	checks/floorplan.tcl --stitched $(1)/final.odb $(1)/checks/floorplan.txt || status=1; \
-	BUILD_DIR=$(1) SCAN_DB=$(1)/final.odb SCAN_CHAINS=$(3) checks/scan_shift.sh || status=1; \
-	checks/reset_x.sh $(1)/checks/reset_x.txt $(2) || status=1; \
-	checks/vt_mix.tcl $(1)/final.odb $(1)/checks/vt_mix.txt || status=1; \
-	checks/clock_skew.tcl $(1)/final.odb $(1)/checks/clock_skew.txt || status=1; \
-	checks/hold_buffers.tcl $(1)/final.odb $(1)/checks/hold_buffers.txt || status=1; \
-	exit $$status
-endef
-
+CHECKS := $(BUILD)/checks
 checks: $(BUILD)/final.gds $(BUILD)/views/calpe_mpt_fast.lib
-	$(call own_checks,$(BUILD),.,$(BUILD)/scan_chains.txt)
-
-# ECO 1 OF RELEASE 1.1: THE PATCHED COPY
-# The ECO's change to the RTL, the reference model, the bench and its cases
-# stands as patches in eco/, applied in the order of their numbers to a copy
-# of rtl/, model/, tb/ and tests/ in the build folder. The committed files
-# stay as release 1.1 has them, so that the targets above still build it.
-ECO := build/eco1
-ECO_CONFIG := signoff/calpe_mpt_eco1.toml
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := $(RTL_FILES) $(wildcard model/*.py tb/* tests/cases/*/* tests/cases/*.rst)
-$(ECO_SRC)/.done: $(ECO_PATCHES) $(ECO_COPIED) design.json eco/design_json.py
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb tests $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 eco/design_json.py design.json $(ECO_SRC) > $(ECO_SRC)/design.json
-	touch $@
-
-.PHONY: eco1-src
-eco1-src: $(ECO_SRC)/.done
-
-# ECO 1: WHAT CI RUNS
-# The patched model's tests, the function checks on the patched copy, and
-# the constraints on the patched synthesized netlist.
-.PHONY: eco1-test
-eco1-test: $(ECO_SRC)/.done $(ECO)/1_synth.v
-	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/model/test_model.py
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/test_eco1
-	signoff run $(ECO_CONFIG) --early $(ECO)/1_synth.v
-
-# ECO 1: SYNTHESIS OF THE PATCHED RTL
-# The netlist that the ECO's equivalence check proves the layout against.
-ECO_STAMPS := $(ECO)/stamps
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-eco1_inputs_synth := flow/setup.tcl flow/synth.tcl $(ECO_RTL)
-eco1_inputs_edit := flow/setup.tcl flow/eco.tcl eco/eco1_edit.tcl
-eco1_inputs_eco := $(inputs_eco)
-eco1_inputs_unlock := flow/setup.tcl eco/eco1_unlock.tcl
-eco1_inputs_final := $(inputs_final)
-
-$(ECO_STAMPS)/%: $(ECO_SRC)/.done FORCE
-	@flow/stamp.sh $@ $(eco1_inputs_$*)
-
-$(ECO)/lib: $(BUILD)/lib/.done
-	mkdir -p $(ECO)/logs
-	ln -sfn ../$(TOP)/lib $@
-
-$(ECO)/1_synth.v: $(ECO_STAMPS)/synth | $(ECO)/lib
-	BUILD_DIR=$(ECO) RTL_FILES="$(ECO_RTL)" $(FIXED_ADDRESSES) yosys -c flow/synth.tcl > $(ECO)/logs/1_synth.log 2>&1
-
-# ECO 1: THE ROUTED DATABASE
-# New cells in free sites of release 1.1's final database, their nets routed
-# again, then the ECO stage's repair on extracted wires with every start
-# cell locked and kept from repair, then the final stage's fill and views.
-$(ECO)/5_route.odb: $(BUILD)/final.odb $(ECO_STAMPS)/edit | $(ECO)/lib
-	BUILD_DIR=$(ECO) ECO_START=$(BUILD)/final.odb $(OPENROAD) eco/eco1_edit.tcl > $(ECO)/logs/5_edit.log 2>&1
-
-$(ECO)/5_route.spef: $(ECO)/5_route.odb flow/extract.tcl
-	BUILD_DIR=$(ECO) EXTRACT_STAGE=5_route $(OPENROAD) flow/extract.tcl > $(ECO)/logs/5_extract.log 2>&1
-
-$(ECO)/5_eco.odb: $(ECO)/5_route.spef $(ECO_STAMPS)/eco
-	BUILD_DIR=$(ECO) $(OPENROAD) flow/eco.tcl > $(ECO)/logs/5_eco.log 2>&1
-
-$(ECO)/5_eco1.odb: $(ECO)/5_eco.odb $(ECO_STAMPS)/unlock
-	BUILD_DIR=$(ECO) $(OPENROAD) eco/eco1_unlock.tcl > $(ECO)/logs/5_unlock.log 2>&1
-
-$(ECO)/final.odb: $(ECO)/5_eco1.odb $(ECO_STAMPS)/final
-	BUILD_DIR=$(ECO) FINAL_SOURCE=5_eco1 $(OPENROAD) flow/final.tcl > $(ECO)/logs/6_final.log 2>&1
-
-$(ECO)/final.gds: $(ECO)/final.odb flow/gds.sh
-	flow/gds.sh $(ECO) > $(ECO)/logs/6_gds.log 2>&1
-
-$(ECO)/views/calpe_mpt_slow.lib: $(ECO)/final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc
-	BUILD_DIR=$(ECO) VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(ECO)/logs/7_views_slow.log 2>&1 || { rm -f $@; exit 1; }
-
-$(ECO)/views/calpe_mpt_fast.lib: $(ECO)/views/calpe_mpt_slow.lib
-	BUILD_DIR=$(ECO) VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(ECO)/logs/7_views_fast.log 2>&1 || { rm -f $@; exit 1; }
-
-# Pictures for the run record: the whole layout, and the change with its
-# new cells and nets highlighted.
-.PHONY: eco1-image
-eco1-image: $(ECO)/final.odb
-	flow/image.sh $(ECO)/final.odb $(ECO)/final.png
-	IMAGE_DB=$(ECO)/final.odb IMAGE_PNG=$(ECO)/change_full.png IMAGE_AREA="122 100 184 134" \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init eco/eco1_image.tcl > $(ECO)/logs/image.log 2>&1
-	magick $(ECO)/change_full.png -resize 800x -colors 64 $(ECO)/change.png
-
-.PHONY: eco1-synth eco1
-eco1-synth: $(ECO)/1_synth.v
-eco1: $(ECO)/1_synth.v $(ECO)/final.gds $(ECO)/views/calpe_mpt_fast.lib
+	mkdir -p $(CHECKS)
+	status=0; \
+	checks/lef_abstract.tcl $(BUILD)/views/calpe_mpt.lef $(BUILD)/final.odb $(CHECKS)/lef_abstract.txt || status=1; \
+	checks/lef_frozen.py $(BUILD)/views/calpe_mpt.lef $(CHECKS)/lef_frozen.txt || status=1; \
+	checks/floorplan.tcl --stitched $(BUILD)/final.odb $(CHECKS)/floorplan.txt || status=1; \
+	checks/spares.tcl $(BUILD)/final.odb $(BUILD)/scan_chains.txt $(CHECKS)/spares.txt || status=1; \
+	SCAN_DB=$(BUILD)/final.odb checks/scan_shift.sh || status=1; \
+	checks/reset_x.sh $(CHECKS)/reset_x.txt . || status=1; \
+	checks/vt_mix.tcl $(BUILD)/final.odb $(CHECKS)/vt_mix.txt || status=1; \
+	checks/clock_skew.tcl $(BUILD)/final.odb $(CHECKS)/clock_skew.txt || status=1; \
+	checks/hold_buffers.tcl $(BUILD)/final.odb $(CHECKS)/hold_buffers.txt || status=1; \
+	exit $$status
 
 # SIGN-OFF
 # The whole flow from a clean checkout, then every check of the sign-off
@@ -249,31 +157,9 @@ eco1: $(ECO)/1_synth.v $(ECO)/final.gds $(ECO)/views/calpe_mpt_fast.lib
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # figures, and --release applies the release bars.
 SIGNOFF_ARGS ?=
-# Each level's sign-off and own checks leave their status in the build
-# folder, so that make -j2 can sign off release 1.1 while the ECO is built,
-# and a failure at one level does not stop the other. With --record the ECO
-# level's run waits for release 1.1's, since both rewrite one file.
-signoff: signoff-release signoff-eco1
-	@for level in release eco1; do \
-	  echo "$$level: sign-off and own checks exit $$(cat build/signoff/$$level.status)"; \
-	done
-	@grep -qx 0 build/signoff/release.status && grep -qx 0 build/signoff/eco1.status
-
-.PHONY: signoff-release signoff-eco1 checks-eco1
-signoff-release: $(BUILD)/final.gds $(BUILD)/views/calpe_mpt_fast.lib
-	mkdir -p build/signoff
-	rm -f build/signoff/release.status
+signoff: $(BUILD)/final.gds $(BUILD)/views/calpe_mpt_fast.lib
 	status=0; signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) checks || status=1; echo $$status > build/signoff/release.status
-
-signoff-eco1: eco1 $(if $(findstring --record,$(SIGNOFF_ARGS)),signoff-release)
-	mkdir -p build/signoff
-	rm -f build/signoff/eco1.status
-	status=0; signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) checks-eco1 || status=1; echo $$status > build/signoff/eco1.status
-
-checks-eco1: eco1
-	$(call own_checks,$(ECO),$(ECO_SRC),$(BUILD)/scan_chains.txt)
+	$(MAKE) checks || status=1; exit $$status
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty at SS and FF, netlists with and without

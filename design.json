@@ -23,6 +23,7 @@
     "rtl/mpt_secded_dec.sv",
     "rtl/mpt_loop_filter.sv",
     "rtl/mpt_back.sv",
+    "rtl/mpt_revision.sv",
     "rtl/mpt_regs.sv",
     "rtl/mpt_reg_bridge.sv",
     "rtl/mpt_ahb_slave.sv",

@@ -31,6 +31,7 @@ done
 # whether a clock gate drives it.
 TMPDIR=/tmp timeout 600 yosys -q -l "$work/yosys.log" -p "
   read_liberty -lib $kit/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+  read_liberty -lib $kit/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
   read_verilog -lib checks/fakeram_models.v
   read_slang --top calpe_mpt -G TAPS=$taps $files
   hierarchy -top calpe_mpt
@@ -45,7 +46,8 @@ python3 checks/reset_x_registers.py "$work/rtl.json" "$work/reset_x" \
 # SIMULATION
 timeout 600 iverilog -g2012 -o "$work/reset_x.vvp" -I "$work" -s reset_x_tb -Preset_x_tb.TAPS="$taps" \
   checks/reset_x_tb.sv $files checks/fakeram_models.v \
-  "$kit/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" >"$work/iverilog.log" 2>&1 \
+  "$kit/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+  "$kit/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" >"$work/iverilog.log" 2>&1 \
   || fail "iverilog failed (see $work/iverilog.log)"
 
 scenarios="both rst_n hresetn"

@@ -326,6 +326,42 @@ The block has full scan in nine chains. ``scan_en`` high shifts the chains, and 
 
 The chains hold 7,018 scan flops. The four flops of the two reset synchronizers (compute reset and compute-in-reset flag) have an asynchronous reset and no scan twin, and are left out. The tree stage orders each chain again by clock leaf, from later to earlier arrival between leaves, and then writes the order of every chain to ``build/calpe_mpt/scan_chains.txt`` by tracing it from its ``scan_in`` port. The test program must take the order from that file of the build it tests, since the order follows the tree. The chains carry 18,435 um of wire between flops and 2,322 um to and from the ports (run R25's tree stage; 15,034 and 2,139 um in placement order). A shift simulation that loads a distinct value into every flop and checks each flop against the file passes through all nine chains on R25 (checks/scan_shift.sh). Only functional and shift mode are signed off, so capture with ``test_mode`` high is not timed as a mode of its own.
 
+Spare cells and version field
+-----------------------------
+
+Release 2.0 carries spare cells for changes in metal alone. They are placed in groups of 16 RVT cells, one group for every 30 um of height in each region of rows (and east of the memory band, for every 30 um of width as well), so that every placed cell lies within 30 um of a group. Each group holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Name
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - ``sdfh_0``, ``sdfh_1``
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``
+   * - ``AOI22xp5``, ``OAI22xp5``, ``AO21x1``, ``OA21x2``, ``XOR2xp5`` (RVT)
+     - 1 each
+     - ``aoi22_0``, ``oai22_0``, ``ao21_0``, ``oa21_0``, ``xor2_0``
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - ``inv_0``, ``inv_1``
+   * - ``BUFx4_ASAP7_75t_R``
+     - 1
+     - ``buf_0``
+   * - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - ``tiehi_0``, ``tielo_0``
+
+A spare's instance name is ``spare_<region>_<place>_<name>``. The regions are ``west`` (the strip of FFT port registers west of the band), ``gap1`` to ``gap4`` (between the two SRAMs of each memory column, west to east), ``ch1`` and ``ch2`` (the logic channels of the band) and ``east`` (the logic east of the band). The place is ``r<row>`` counted from the south, with ``c<column>`` counted from the west in ``east``. For example, ``spare_ch1_r2_nand2_0`` is the first NAND2 of the third group from the south in channel 1. The groups' places are listed in ``build/calpe_mpt/reports/spares.txt`` of the build and in the release's run record.
+
+In every group the first input pin of each logic cell (in alphabetical order) is tied to the group's ``tielo_0`` and every other input to its ``tiehi_0``, and every logic output is open. The logic cells and the two tie cells are ``dont_touch``. The two flops have their D pin on ``tielo_0``, their SE pin on ``scan_en`` and their clock from a leaf of the compute clock tree, and they are stitched into the chain of their region like any other flop. A change that uses a spare flop therefore adds no clock sink and keeps the block full scan, but it must take the chain order of the new build's ``scan_chains.txt``. A change that uses a spare cell disconnects its pins from the tie nets, connects them to the logic, and lists the cell in its own list of used spares, which checks/spares.tcl reads so that only the unused spares are held to the rules above.
+
+``ID[7:0]``, the version field, is driven by revision cells rather than by constants. Every bit has a ``TIEHIx1_ASAP7_75t_R`` and a ``TIELOx1_ASAP7_75t_R`` side by side, named ``u_regs.u_revision.g_bit[<bit>].u_high`` and ``.u_low``. The cell of the bit's present value drives the read multiplexer, and its twin is unloaded and stands within 5 um (within 1 um in the release run). A metal-only change sets any version by moving each changed bit's net from one cell's output to its twin's. Release 2.0 reads version 0x02, so ``ID`` is 0x4D50_5402. ``ID[31:8]`` stay constants in the logic.
+
 Views
 -----
 

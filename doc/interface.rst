@@ -210,7 +210,7 @@ All registers are in the compute domain and are 32 bits wide. Unused bits read a
      - ``ID``
      - RO
      - 0x4D50_5402
-     - Block identity and version
+     - 31:8 block identity 0x4D5054, 7:0 version 0x02
    * - 0x004
      - ``CONTROL``
      - RW
@@ -311,6 +311,8 @@ All registers are in the compute domain and are 32 bits wide. Unused bits read a
      - WO
      - 0
      - 5:0 ``bit_a``, 13:8 ``bit_b``, 17:16 ``word`` (0 v_az, 1 v_el, 2 θ_az, 3 θ_el), 20 ``flip_a``, 21 ``flip_b``
+
+``ID[31:8]`` are constants. The version field ``ID[7:0]`` is driven by revision cells, a pair of tie cells per bit of which only the cell of the bit's value is connected. A later release can thus set any version by a change in metal alone. Release 1.1 reads 0x4D50_5401. Releases 1.2 and 2.0 have the same function and read 0x4D50_5402.
 
 A write to ``ECC_INJECT`` inverts codeword bit ``bit_a`` if ``flip_a`` is set, and bit ``bit_b`` if ``flip_b`` is set, of the chosen word. If both name the same bit, that bit is inverted once. A bit index beyond the codeword (39 bits for v, 26 for θ) flips nothing. The injection itself counts nothing. The next read of the word finds the error.
 

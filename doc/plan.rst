@@ -46,9 +46,9 @@ Each quadrant has its own front end: port registers with a bin counter and frami
    * - ``mpt_loop_filter``, ``mpt_secded_enc``, ``mpt_secded_dec``
      - 1
      - second-order loop, protected state, scrub, steering output
-   * - ``mpt_regs``
+   * - ``mpt_regs``, ``mpt_revision``
      - 1
-     - compute-domain registers and counters
+     - compute-domain registers and counters, revision cells of the version field
    * - ``mpt_ahb_slave``, ``mpt_reg_bridge``
      - 1
      - AHB-Lite slave, request and acknowledge bridge
@@ -511,3 +511,11 @@ The specification names four risks. Each is answered below by a measured figure,
      - R17 sign-off bench
 
 The accumulator loop stays one cycle, behind its own clock gate and with the clear on the dump edge, and it does not set the frequency. The design's worst setup path (+13.4 ps in R17) runs from the loop filter's step register through the read select and SEC-DED decoder of the integrator words into the integrator register. The SRAM figures rest on the SRAMs' typical-only views and are estimates. Read data is registered at the memory before any arithmetic, so the SRAM paths need no SLVT cell, and the multiplier stages behind them are ordinary register-to-register stages.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base built from RTL, with the same function as release 1.2. Its RTL differs from release 1.1's in two ways.
+
+* ECO 1, which was released as release 1.2, is part of the RTL. A ``PILOT_PHASE`` write restarts the warm-up only when its bits 1:0 differ from the held offset, so that software can rewrite its settings at intervals without holding the loop, and ``ID`` reads 0x4D50_5402 (interface note, sections Pilot phase and seed, Register map). The model, the testbench and its cases follow the same rule.
+* The version field ``ID[7:0]`` is driven by revision cells in ``mpt_revision``, one pair of kit tie cells per bit, because the next change after a tape-out must be made in metal alone. Both cells of every pair carry the keep attribute, and the unused one stays unloaded.

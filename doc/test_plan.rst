@@ -23,7 +23,7 @@ Runs
      - Twelve symbols with first-bin skews of 0, 1, 2, 3 and 16 cycles in several quadrant orders, at the shortest pitch that keeps 128 idle cycles on every stream, bit-exact.
      - R2
    * - ``phase_seed``
-     - A transmitter two symbols ahead of the input phase, ``PILOT_PHASE`` written as an offset inside a symbol, a new seed on the air and in ``PRBS_SEED`` from the same symbol, skews of up to 16 cycles, and a second ``PILOT_PHASE`` write that restarts the warm-up. Release 1.2's copy of the case (ECO 1) runs 32 symbols: the rewrite of the held offset in symbol 11 leaves the loop running, and changing writes of 3 (bit 0 alone) in symbol 13 and 1 (bit 1 alone) in symbol 22 each restart the warm-up.
+     - A transmitter two symbols ahead of the input phase, ``PILOT_PHASE`` written as an offset inside a symbol, a new seed on the air and in ``PRBS_SEED`` from the same symbol, and skews of up to 16 cycles, over 32 symbols. A rewrite of the held offset in symbol 11 leaves the loop running, and changing writes of 3 (bit 0 alone) in symbol 13 and 1 (bit 1 alone) in symbol 22 each restart the warm-up.
      - R3, S3, E1, E5
    * - ``framing``
      - Seven drops (a first inside a symbol at bin 600, an early last, a missing last, a gap in ``valid``, 127 idle cycles, a skew of 17, a stray bin 127 idle cycles before a first), a first after exactly 128 idle cycles, an ignored stray bin, and a drop during the playback of a symbol that runs the loop. ``DROP_COUNT`` and ``STATUS.drop`` with its write-one-to-clear.

@@ -60,16 +60,15 @@ puts $report [format "%-28s %10.1f" "macro area um2" $macro_area]
 close $report
 
 # OUTLINE
-# The core holds the scan-replaced cells and the SRAMs at 52%, 1.6 times as
-# wide as it is high.
-set utilization 0.52
-set aspect 1.6
+# The die and core stay at release 1.1's figures, which came from that
+# netlist's scan-replaced area at 52% and a 1.6 aspect. The SoC has placed
+# two copies of that abstract, so a new netlist must not move the outline or
+# its pins, and the starting utilization is whatever the netlist gives.
 set row_height 0.270
 set site_width 0.054
 set margin 1.08
-set core_area [expr {($scan_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set core_width 229.446
+set core_height 143.910
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site $site \

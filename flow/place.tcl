@@ -23,6 +23,11 @@ global_placement -density 0.62 -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
 write_db $build_dir/3_1_global.odb
 
+# SPARE CELLS
+# Created on the global placement, ahead of stitching, so that the spare
+# flops join their region's chain and legalization takes every group.
+source flow/spares.tcl
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 

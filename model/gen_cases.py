@@ -219,18 +219,29 @@ def case_skew(taps):
 
 
 def case_phase_seed(taps):
-    # The transmitter runs two symbols ahead of the input phase and changes its seed at symbol 6.
+    # The transmitter runs two symbols ahead of the input phase and changes its seed at
+    # symbol 6. Its pilot phase moves on by one at symbol 14 and back by two at symbol 23,
+    # and PILOT_PHASE follows each move inside the symbol before.
     case = Case("phase_seed", 303, phase_offset=2, az=0.1, el=0.1)
-    offsets = [[case.rng.randrange(4) for _ in range(4)] for _ in range(14)]
+    offsets = [[case.rng.randrange(4) for _ in range(4)] for _ in range(32)]
     offsets[3] = [0, 16, 5, 9]
     offsets[6] = [16, 0, 0, 7]
     offsets[12] = [4, 16, 0, 2]
+    offsets[14] = [9, 0, 16, 4]
+    offsets[23] = [16, 3, 0, 11]
     starts = starts_for(offsets)
     case.write(100, m.LOOP_KP, 1024)
+    case.write(160, m.LOOP_KI, 64)
     records = []
+    phases = []
     for n, (start, offset) in enumerate(zip(starts, offsets)):
         if n == 6:
             case.tx.seed = 0x2A5
+        if n == 14:
+            case.tx.phase_offset = 3
+        if n == 23:
+            case.tx.phase_offset = 1
+        phases.append(case.tx.phase())
         records.append(case.send(start, offset))
         if n == 1:
             case.write(start + 400, m.PILOT_PHASE, 2)
@@ -239,16 +250,30 @@ def case_phase_seed(taps):
             case.reads(start + 500, [m.PRBS_SEED, m.PILOT_PHASE])
         if n == 11:
             case.write(start + 350, m.PILOT_PHASE, 2)
+        if n == 13:
+            case.write(start + 350, m.PILOT_PHASE, 3)
+        if n == 22:
+            case.write(start + 350, m.PILOT_PHASE, 1)
 
     case.reads(quiet(records, 0), [m.STATUS])
     case.reads(quiet(records, 10), [m.STATUS, m.SYMBOL_COUNT])
+    case.reads(quiet(records, 11), [m.INTEG_AZ, m.INTEG_EL])
+    case.reads(quiet(records, 12), [m.STATUS, m.INTEG_AZ, m.INTEG_EL])
+    case.reads(quiet(records, 20), [m.STATUS])
+    case.reads(quiet(records, 21), [m.STATUS, m.PILOT_PHASE])
     cycle = case.reads(quiet(records, len(records) - 1), [m.STATUS, m.PILOT_PHASE, m.SYMBOL_COUNT])
     stim, ops, block = case.run(cycle + 100, taps)
 
-    warm = [s.warm_up for s in block.symbols]
-    expect(warm == [True] * 10 + [False] * 2 + [True] * 2, f"phase_seed warm-up pattern {warm}")
-    expect([s.phase for s in block.symbols[2:]] == [(n + 2) & 3 for n in range(2, 14)],
-           "phase_seed phase in use follows the transmitter after the write")
+    symbols = block.symbols
+    warm = [s.warm_up for s in symbols]
+    expect(warm == [True] * 10 + [False] * 4 + [True] * 8 + [False] + [True] * 8 + [False],
+           f"phase_seed warm-up pattern {warm}")
+    expect([s.phase for s in symbols[2:]] == phases[2:],
+           "phase_seed phase in use follows the transmitter after the first write")
+    expect(all(s.held == (False, False) for s in symbols[10:14]), "the loop runs across the rewrite of the offset")
+    moved = [symbols[n].integ != symbols[n - 1].integ for n in (12, 13)]
+    moved += [symbols[n].steer_az != symbols[n - 1].steer_az for n in (12, 13)]
+    expect(all(moved), "v and theta move on the symbols after the rewrite")
     return stim, ops, block
 
 

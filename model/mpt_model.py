@@ -56,7 +56,7 @@ ECC_CORRECTED = 0x048
 ECC_UNCORRECTABLE = 0x04C
 ECC_INJECT = 0x050
 
-ID_VALUE = 0x4D505401
+ID_VALUE = 0x4D505402
 WORD_ADDRESS = {INTEG_AZ: 0, INTEG_EL: 1, SLOPE_AZ: 2, SLOPE_EL: 3}
 COUNTERS = (SYMBOL_COUNT, DROP_COUNT, LOW_POWER_COUNT, ECC_CORRECTED, ECC_UNCORRECTABLE)
 LOOP_REGISTERS = (ERROR_AZ, ERROR_EL, LOW_POWER_COUNT, SLOPE_AZ, SLOPE_EL, INTEG_AZ, INTEG_EL,
@@ -376,7 +376,7 @@ class Block:
         self.group = None
         self.input_phase = 0
         self.warm_left = WARM_UP_SYMBOLS
-        self.phase_written = False
+        self.phase_changed = False
         self.in_flight = []
         self.scrub_next = release + SCRUB_PERIOD
 
@@ -454,8 +454,10 @@ class Block:
         elif address == PRBS_SEED:
             self.seed = data & 0x7FF
         elif address == PILOT_PHASE:
+            # A rewrite of the held offset leaves the warm-up alone
+            if data & 3 != self.pilot_phase:
+                self.phase_changed = True
             self.pilot_phase = data & 3
-            self.phase_written = True
         elif address == LOOP_KP:
             self.kp = data & 0xFFFF
         elif address == LOOP_KI:
@@ -524,8 +526,8 @@ class Block:
 
     # INPUT SIDE
     def _open_group(self, cycle):
-        if self.phase_written:
-            self.phase_written = False
+        if self.phase_changed:
+            self.phase_changed = False
             self.warm_left = WARM_UP_SYMBOLS
             self._window(cycle, cycle + 5, "STATUS.live")
         phase = (self.input_phase + self.pilot_phase) & 3

@@ -122,3 +122,29 @@ def test_first_after_128_idle_cycles_is_accepted():
     block = two_symbols(128, quadrant=2)
     assert not block.drops
     assert len(block.symbols) == 2
+
+
+# PILOT PHASE
+@pytest.mark.parametrize("held, written, restarts", [
+    (2, 2, False), (0, 4, False), (3, 0xFFFFFFFF, False), (2, 3, True), (3, 1, True), (0, 2, True),
+])
+def test_pilot_phase_write_restarts_warm_up_only_on_a_change(held, written, restarts):
+    block = m.Block()
+    block._register_write(m.PILOT_PHASE, held)
+    block._open_group(400)
+    block.warm_left = 0
+
+    block._register_write(m.PILOT_PHASE, written)
+    group = block._open_group(1552)
+    assert block.warm_left == (m.WARM_UP_SYMBOLS if restarts else 0)
+    assert group.phase == (1 + written) & 3
+    assert block._register_read(m.PILOT_PHASE) == written & 3
+
+
+def test_second_write_back_to_the_held_offset_still_restarts():
+    block = m.Block()
+    block.warm_left = 0
+    block._register_write(m.PILOT_PHASE, 2)
+    block._register_write(m.PILOT_PHASE, 0)
+    block._open_group(400)
+    assert block.warm_left == m.WARM_UP_SYMBOLS

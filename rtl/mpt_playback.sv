@@ -183,9 +183,9 @@ module mpt_playback #(
                  | (opening & (phase_pending | cfg_phase_write))
                  | (cfg_enable & ~enable_before);
 
-  // A PILOT_PHASE write restarts the warm-up at the next symbol to open. The
-  // write pulse comes with the new register value, so a write in the cycle of an
-  // opening belongs to that symbol.
+  // A PILOT_PHASE write that changes the held offset restarts the warm-up at
+  // the next symbol to open. The write pulse comes with the new register
+  // value, so a write in the cycle of an opening belongs to that symbol.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase_pending <= 1'b0;

@@ -69,7 +69,16 @@ module mpt_regs (
   localparam logic [9:0] ADDR_ECC_UNCORRECTABLE = 10'd19;
   localparam logic [9:0] ADDR_ECC_INJECT        = 10'd20;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4D50_5401;
+  localparam logic [31:0] BLOCK_ID = 32'h4D50_5402;   // bits 7:0 come from the revision cells
+
+  // REVISION CELLS
+  logic [7:0] version;
+
+  mpt_revision #(
+    .VERSION (BLOCK_ID[7:0])
+  ) u_revision (
+    .version (version)
+  );
 
   // ACCESS DECODE
   logic       write_access;
@@ -143,7 +152,8 @@ module mpt_regs (
       if (write_pilot_phase) begin
         cfg_pilot_phase <= req_wdata[1:0];
       end
-      cfg_phase_write <= write_pilot_phase;
+      // A rewrite of the held offset (bits 1:0) does not restart the warm-up
+      cfg_phase_write <= write_pilot_phase & (req_wdata[1:0] != cfg_pilot_phase);
       if (write_loop_kp) begin
         cfg_kp <= req_wdata[15:0];
       end
@@ -263,7 +273,7 @@ module mpt_regs (
   always_comb begin
     read_value = '0;
     case (req_addr)
-      ADDR_ID:                read_value = BLOCK_ID;
+      ADDR_ID:                read_value = {BLOCK_ID[31:8], version};
       ADDR_CONTROL:           read_value = {30'd0, cfg_loop_run, cfg_enable};
       ADDR_STATUS:            read_value = {23'd0, warm_up, bad, status_sticky};
       ADDR_IRQ_ENABLE:        read_value = {28'd0, irq_enable};

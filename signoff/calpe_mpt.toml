@@ -21,3 +21,31 @@ built = "build/calpe_mpt/views/calpe_mpt_slow.lib"
 [[rebuilt]]
 committed = "views/calpe_mpt_fast.lib"
 built = "build/calpe_mpt/views/calpe_mpt_fast.lib"
+
+# MUTANTS OF ECO 1 AND THE REVISION CELLS
+# Sign-off draws its mutants over the whole RTL and reaches the PILOT_PHASE
+# comparison and the version bits only by chance, so each mutant of those
+# lines is planted here and must fail the bench.
+[[fault]]
+patch = "signoff/faults/phase_compare_bit1_only.patch"   # caught by a write that changes bit 0 alone
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/phase_compare_bit0_only.patch"   # caught by a write that changes bit 1 alone
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/phase_compare_stuck_1.patch"     # caught by a rewrite of the held offset
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/phase_compare_stuck_0.patch"     # caught by any changing write
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/id_release_1_1.patch"            # caught by the ID reads of ahb and reset_compute
+fails = "bench"
+
+[[fault]]
+patch = "signoff/faults/revision_bit0_inverted.patch"    # caught by the ID reads of ahb and reset_compute
+fails = "bench"

@@ -58,7 +58,7 @@ module calpe_mpt_tb;
   localparam logic [11:0] REG_ECC_UNCORRECTABLE = 12'h04C;
   localparam logic [11:0] REG_ECC_INJECT = 12'h050;
   localparam int REGISTERS = 21;
-  localparam logic [31:0] ID_VALUE = 32'h4D50_5401;
+  localparam logic [31:0] ID_VALUE = 32'h4D50_5402;
   localparam logic [31:0] WARM_UP_BIT = 32'h0000_0100;
 
   // PORTS
