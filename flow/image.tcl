@@ -16,6 +16,20 @@ set view [list \
   {gui::set_display_controls "Shape Types/*" visible true} \
   {gui::set_display_controls "Misc/Instances/*" visible false} \
   {gui::set_display_controls "Misc/Instances/Blockages" visible true} \
-  {gui::set_display_controls "Misc/Scale bar" visible true} \
-  "save_image -resolution [expr {$width / 1000.0}] $::env(IMAGE_PNG)"]
+  {gui::set_display_controls "Misc/Scale bar" visible true}]
+
+# MARKED CELLS
+# IMAGE_MARKS lists instance name patterns, each highlighted in a colour of
+# its own (the spare groups and revision cells of the release record).
+# Wires are hidden then, since they cover cells of this size.
+set marks [expr {[info exists ::env(IMAGE_MARKS)] ? $::env(IMAGE_MARKS) : ""}]
+if {$marks ne ""} {
+  lappend view {gui::set_display_controls "Nets/*" visible false}
+}
+set index 0
+foreach pattern $marks {
+  lappend view "select -type Inst -name {$pattern} -highlight $index"
+  incr index
+}
+lappend view "save_image -resolution [expr {$width / 1000.0}] $::env(IMAGE_PNG)"
 gui::show [join $view "; "] false
