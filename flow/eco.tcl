@@ -207,9 +207,19 @@ puts [format "ECO: pass %d repairs hold with a margin of %.1f ps" $pass $hold_ma
 foreach step {1 2} {
   set masters [dict create]
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-  repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin 5 -repair_tns 100
-  repair_hold $hold_margin
+
+  # After a hold repair the resizer estimates nets from the global routes,
+  # and it can stop on a net whose routes it cannot build into a tree
+  # (RSZ-0074, R30). A stop in the second repair is reported, and the next
+  # pass judges the result on extracted wires.
+  if {[catch {
+    repair_design -slew_margin 5 -cap_margin 5
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+    repair_hold $hold_margin
+  } message]} {
+    if {$step == 1} { error $message }
+    puts "ECO: pass $pass: the second repair stopped: $message"
+  }
 
   set locked {}
   foreach inst [$block getInsts] {
