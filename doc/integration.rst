@@ -329,7 +329,7 @@ The chains hold 7,018 scan flops. The four flops of the two reset synchronizers 
 Spare cells and version field
 -----------------------------
 
-Release 2.0 carries spare cells for changes in metal alone. They are placed in groups of 16 RVT cells, one group for every 30 um of height in each region of rows (and east of the memory band, for every 30 um of width as well), so that every placed cell lies within 30 um of a group. Each group holds:
+Release 2.0, which is not yet signed off, carries spare cells for changes in metal alone. They are placed in groups of 16 RVT cells, one group for every 30 um of height in each region of rows (and east of the memory band, for every 30 um of width as well), so that every placed cell lies within 30 um of a group. Each group holds:
 
 .. list-table::
    :header-rows: 1
@@ -358,9 +358,9 @@ Release 2.0 carries spare cells for changes in metal alone. They are placed in g
 
 A spare's instance name is ``spare_<region>_<place>_<name>``. The regions are ``west`` (the strip of FFT port registers west of the band), ``gap1`` to ``gap4`` (between the two SRAMs of each memory column, west to east), ``ch1`` and ``ch2`` (the logic channels of the band) and ``east`` (the logic east of the band). The place is ``r<row>`` counted from the south, with ``c<column>`` counted from the west in ``east``. For example, ``spare_ch1_r2_nand2_0`` is the first NAND2 of the third group from the south in channel 1. The groups' places are listed in ``build/calpe_mpt/reports/spares.txt`` of the build and in the release's run record.
 
-In every group the first input pin of each logic cell (in alphabetical order) is tied to the group's ``tielo_0`` and every other input to its ``tiehi_0``, and every logic output is open. The logic cells and the two tie cells are ``dont_touch``. The two flops have their D pin on ``tielo_0``, their SE pin on ``scan_en`` and their clock from a leaf of the compute clock tree, and they are stitched into the chain of their region like any other flop. A change that uses a spare flop therefore adds no clock sink and keeps the block full scan, but it must take the chain order of the new build's ``scan_chains.txt``. A change that uses a spare cell disconnects its pins from the tie nets, connects them to the logic, and lists the cell in its own list of used spares, which checks/spares.tcl reads so that only the unused spares are held to the rules above.
+In every group the first input pin of each logic cell (in alphabetical order) is tied to the group's ``tielo_0`` and every other input to its ``tiehi_0``, and every logic output is open. The logic cells and the two tie cells are ``dont_touch``. The two flops have their D pin on ``tielo_0``, their SE pin on ``scan_en`` and their clock from a leaf of the compute clock tree, and they are stitched into the chain of their region like any other flop. A change that uses a spare flop therefore adds no clock sink and keeps the block full scan, but it must take the chain order of the new build's ``scan_chains.txt``. A change that uses a spare cell first clears ``dont_touch`` on the cell and on the tie nets it leaves, since OpenROAD refuses to reconnect them otherwise. It then disconnects the cell's pins from the tie nets, connects them to the logic, and lists the cell in its own list of used spares, which checks/spares.tcl reads so that only the unused spares are held to the rules above.
 
-``ID[7:0]``, the version field, is driven by revision cells rather than by constants. Every bit has a ``TIEHIx1_ASAP7_75t_R`` and a ``TIELOx1_ASAP7_75t_R`` side by side, named ``u_regs.u_revision.g_bit[<bit>].u_high`` and ``.u_low``. The cell of the bit's present value drives the read multiplexer, and its twin is unloaded and stands within 5 um (within 1 um in the release run). A metal-only change sets any version by moving each changed bit's net from one cell's output to its twin's. Release 2.0 reads version 0x02, so ``ID`` is 0x4D50_5402. ``ID[31:8]`` stay constants in the logic.
+``ID[7:0]``, the version field, is driven by revision cells rather than by constants. Every bit has a ``TIEHIx1_ASAP7_75t_R`` and a ``TIELOx1_ASAP7_75t_R`` side by side, named ``u_regs.u_revision.g_bit[<bit>].u_high`` and ``.u_low``. The cell of the bit's present value drives the read multiplexer, and its twin is unloaded and stands within 5 um (0.7 um at most on the placed database of R29). A metal-only change sets any version by moving each changed bit's net from one cell's output to its twin's. Release 2.0 reads version 0x02, so ``ID`` is 0x4D50_5402. ``ID[31:8]`` stay constants in the logic.
 
 Views
 -----

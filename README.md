@@ -6,9 +6,27 @@ Calpe-MPT is the monopulse pointing tracker of a flat-panel OFDM satellite termi
 
 The picture shows the routed design of release 1.2 (run R28): the memory band in the west (symbol and estimate memories of q0 and q2 in the first two columns, q1 and q3 in the next two), the logic channels between them, and the beamformer, correlator, divider and loop filter east of the band.
 
+## Release 2.0
+
+Release 2.0 is a new base built from RTL, with the function of release 1.2 and with cells for changes in metal alone. Its RTL is release 1.1's with two changes: ECO 1, which was released as release 1.2, and revision cells behind the version field of `ID` (doc/plan.rst, section Release 2.0). `ID` reads 0x4D50_5402.
+
+- The version field `ID[7:0]` is driven by `mpt_revision`, a wrapper with a TIEHI and a TIELO cell for every bit, side by side. The cell of the bit's value drives it, so a metal-only change can set any version.
+- 28 spare groups of 16 RVT cells (two scan flops, logic gates, an inverter pair, a buffer and a tie pair), 448 cells and 52.7 um², are placed by region after global placement (flow/spares.tcl). Every placed cell lies within 30 um of a group (worst reach 25.1 um). The spare flops are on the scan chains and clocked by the tree. doc/integration.rst, section Spare cells and version field, says where they are and how they are named.
+- The outline and pins are release 1.1's, as fixed figures of the floorplan, and the abstract LEF is held to release 1.1's outline and pin shapes (checks/lef_frozen.py).
+- The ECO stage reports a stop of its second repair and leaves the result to the next pass on extracted wires (runs/r30_release_2_0_eco_stop.rst).
+
+Release 2.0 is not yet signed off. R29 built it through detailed route with no router violation and with setup +3.4 ps and hold +12.0 ps at global route (runs/r29_release_2_0_route.rst). The first clean `make signoff SIGNOFF_ARGS=--record THREADS=8` (R30, commit 90e7add) stopped in the ECO stage, where the resizer's second repair failed on one net after a hold repair. The stage now goes on from such a stop, and the next clean run is R31 (commit 7cccfe6). Until it has passed, release 1.2 below is the released block. `views/` still holds release 1.1's views, to which release 1.2's abstract is byte-equal, and release 1.2's Liberty models stay in its commits.
+
+| Release | Signed off by | Commit of the clean run | Commit with its views and record | How to build it |
+|---|---|---|---|---|
+| 2.0 | not yet | 7cccfe6 (R31) | | `make signoff` at this commit |
+| 1.2 | R28 | 9df14a0 | ac649f2 | `make signoff` at ac649f2 builds release 1.1 and the ECO level (`make eco1`) into `build/eco1` |
+| 1.1 | R25 | 132e8a2 | 2f8faac | `make signoff` at 2f8faac |
+| 1.0 | R17 | bad9613 (views script of 6ecd638) | 5b775ec | `make signoff` at 5b775ec |
+
 ## Release 1.2
 
-Release 1.2 of the block is ECO 1 of release 1.1. A write to `PILOT_PHASE` restarts the warm-up only when its bits 1:0 differ from the offset held before the write, so that software can rewrite its settings at intervals without holding the loop, and `ID` reads 0x4D50_5402 (interface note, sections Pilot phase and seed, Warm-up). Release 1.1's RTL, model, bench and flow scripts stay as they are, so that make still builds release 1.1's database. The ECO is a set of patches in `eco/` for the RTL, the model, the bench and its cases, which make applies to a copy in `build/eco1/src`, and a script (`eco/eco1_edit.tcl`) that adds six cells to release 1.1's final database. The ECO stage, final stage and views scripts of release 1.1 then run on it in `build/eco1`. The level is signed off by `signoff/calpe_mpt_eco1.toml`, which shares release 1.1's limits, port budgets and goals (`signoff/calpe_mpt.block.toml`) and adds a `[frozen]` table, the ECO's own targets and the five faults of the changed lines.
+Release 1.2 was ECO 1 of release 1.1. A write to `PILOT_PHASE` restarts the warm-up only when its bits 1:0 differ from the offset held before the write, and `ID` reads 0x4D50_5402. At its commits the ECO stood as patches in `eco/` for the RTL, the model, the bench and its cases, applied by make to a copy in `build/eco1/src`, and a script that added six cells to release 1.1's final database, signed off by its own configuration with a `[frozen]` table. Release 2.0 has that function in its RTL, and the ECO level has left the head.
 
 Its figures come from run R28, `make signoff SIGNOFF_ARGS=--record THREADS=8` from a clean clone of commit 9df14a0 with an empty build folder, as one command (runs/r28_release_1_2.rst). R28 rebuilt release 1.1 byte for byte and gave SIGNOFF PASS on both levels, and every own check passed on both databases. The commit that follows it, ac649f2, adds the ECO level's views under `views/eco1/` with their `[[rebuilt]]` entries and R28's figures in runs/signoff.csv. On R28's build folder at that commit, `make signoff SIGNOFF_ARGS=--release` rebuilt nothing and gives SIGNOFF PASS on both levels under the release bars, with the lock, the rebuilt views and the record judged too. The ECO itself was first built by hand in R26 (runs/r26_eco1.rst), and R27 was a clean build that ran out of memory.
 
@@ -26,7 +44,7 @@ Its figures come from run R28, `make signoff SIGNOFF_ARGS=--record THREADS=8` fr
 
 ## Release 1.1
 
-Release 1.1 stays buildable: `make` builds its database in `build/calpe_mpt`, and sign-off still passes on it with its committed views. It changes the flow, its checks and the hand-off views, not the RTL or the outline, and recovers area and power in the clock tree, the scan order and the hold repair. Its figures come from run R25, `make signoff SIGNOFF_ARGS=--record THREADS=8` from a clean clone of commit 132e8a2 with an empty build folder, as one command. R25 gives SIGNOFF PASS (`signoff run signoff/calpe_mpt.toml`, both modes, SS, TT and FF) with the release 1.1 goals, and every own check passes. The commit that follows it, 2f8faac, adds R25's views under `views/` with their `[[rebuilt]]` entries, R25's figures in runs/signoff.csv and the run records. On R25's build folder at that commit, `make signoff SIGNOFF_ARGS=--release` rebuilt nothing and gives SIGNOFF PASS under the release bars, with the lock, the rebuilt views and the record judged too (runs/r25_release_1_1.rst). Figures that rest on the SRAMs' typical-only views are estimates.
+Release 1.1 changed the flow, its checks and the hand-off views, not the RTL or the outline, and recovers area and power in the clock tree, the scan order and the hold repair. Its figures come from run R25, `make signoff SIGNOFF_ARGS=--record THREADS=8` from a clean clone of commit 132e8a2 with an empty build folder, as one command. R25 gives SIGNOFF PASS (`signoff run signoff/calpe_mpt.toml`, both modes, SS, TT and FF) with the release 1.1 goals, and every own check passes. The commit that follows it, 2f8faac, adds R25's views under `views/` with their `[[rebuilt]]` entries, R25's figures in runs/signoff.csv and the run records. On R25's build folder at that commit, `make signoff SIGNOFF_ARGS=--release` rebuilt nothing and gives SIGNOFF PASS under the release bars, with the lock, the rebuilt views and the record judged too (runs/r25_release_1_1.rst). Figures that rest on the SRAMs' typical-only views are estimates.
 
 What changed from release 1.0:
 
@@ -51,7 +69,7 @@ The first three are goals in signoff/calpe_mpt.toml, which sign-off judges on ev
 
 ## Release 1.0
 
-Release 1.0 stays buildable from its own commits. Its figures come from run R17, `make signoff` from a clean checkout of commit bad9613 with an empty build folder, as one command. Before its views stage ran, the checkout was brought to commit 6ecd638, which changed only the views script. R17 gave SIGNOFF PASS, and at commit 5b775ec, which added R17's views and record, `make signoff SIGNOFF_ARGS=--release` on R17's build folder rebuilt nothing and passed (runs/r17_release_signoff.rst). Commit 17d5acd gave the release's README and 87df513 its last record.
+Release 1.0's figures come from run R17, `make signoff` from a clean checkout of commit bad9613 with an empty build folder, as one command. Before its views stage ran, the checkout was brought to commit 6ecd638, which changed only the views script. R17 gave SIGNOFF PASS, and at commit 5b775ec, which added R17's views and record, `make signoff SIGNOFF_ARGS=--release` on R17's build folder rebuilt nothing and passed (runs/r17_release_signoff.rst). Commit 17d5acd gave the release's README and 87df513 its last record.
 
 That SIGNOFF PASS holds for R17's build only. A later clean rebuild of commit 87df513 gave SIGNOFF FAIL with the `rebuilt` check failed: every figure through global route came out as in R17, but detailed routing took 502 of 76,990 nets another way, and the rebuilt views differed from the committed ones by up to 1.2% (`fft0_valid` setup 115.22 against 113.90 ps), with setup +10.2 ps and hold +4.7 ps at sign-off (runs/r19_repeatable_build.rst). The release 1.0 flow ran its tools with address-space randomization on, and the router orders some of its work by address. Release 1.1's flow repeats instead.
 
@@ -78,6 +96,12 @@ Figures name the run that made them (runs/README.rst). Figures that rest on the 
 | Power | (for the record) | 65.89 mW in the workload at TT (clock network 4.22) | 65.89 mW in the workload at TT: 25.85 mW in the standard cells (clock network 4.22) and 40.04 mW on the SRAMs, their typical-only Liberty power plus the specification's 16 mW that sign-off adds to it | 66.6 mW (clock network 4.60) | sign-off |
 
 ## Closed and open
+
+Open in release 2.0:
+
+- It is not yet signed off: R31, the clean run of commit 7cccfe6, is the next decision. Its hold at FF on extracted wires before the ECO stage was 2.7 ps in R30 (one port path, `fft2_last`), which the ECO stage must raise to 6 ps.
+- The ECO stage's second repair stops on RSZ-0074 after a hold repair, for a reason not found (runs/r30_release_2_0_eco_stop.rst). The stage goes on and leaves the judgement to its next pass.
+- `duplicates` lists checks/spares.tcl against flow/spares.tcl (the group's cell table) and against other checks (the figure and miss printing). The check keeps its own table on purpose, so that a wrong table in the flow does not pass its own check.
 
 Closed in release 1.2:
 
@@ -120,7 +144,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 
 ## Test
 
-`make test` is the test command that CI (`.ci/run`) calls. It runs the model tests, `signoff run signoff/calpe_mpt.toml --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan check (`checks/floorplan.tcl`) and the spare check (`checks/spares.tcl`) on the placed database. CI_TIME_PLACEHOLDER Open items would stand in `signoff/pending`, a row each with its reason.
+`make test` is the test command that CI (`.ci/run`) calls. It runs the model tests, `signoff run signoff/calpe_mpt.toml --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan check (`checks/floorplan.tcl`) and the spare check (`checks/spares.tcl`) on the placed database. A clean run of CI took 11 minutes 25 seconds at commit 90e7add (THREADS=4, empty HOME), with a clean build sharing the machine. Open items would stand in `signoff/pending`, a row each with its reason.
 
 ## Build
 
