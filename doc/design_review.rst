@@ -230,24 +230,24 @@ The plan of release 2.0 (ECO 1 in the RTL, spare cells and metal-programmable ve
      - Spares on fixed 30 um tiles leave the west strip without a group. Column 1 starts at x = 9.18 um, so the strip's rows end at 7.18 um, every tile that holds them is about 69% blocked and gets no group, and q0's port registers near (1.5, 140) are 30 to 38 um from the nearest group in channel 1.
      - serious
      - Groups are placed by region of rows (west strip, each channel, each gap between the SRAMs of a column, the logic east of the band), found from the SRAM columns and the rows that the halos cut, one for every 30 um of height. A group stands in two rows of about 3.7 um, so that it fits the 6.1 um strip.
-     - The reach figure of checks/spares.tcl on the final database
+     - The reach figure of checks/spares.tcl on the final database: 25.06 um at worst in R31, with four groups in the west strip (runs/r31_release_2_0.rst)
    * - S2
      - Plain DFFHQNx1 spare flops break the flow's own checks and full scan. checks/floorplan.tcl fails on a flop with a scan twin that is not scanned, checks/scan_shift.sh does not model it, and a metal change that uses one leaves a register off every chain.
      - serious
      - Spare flops are SDFHx1 with D tied, created before scan stitching, stitched into their region's chain and ordered again after the tree.
-     - checks/floorplan.tcl, and the shift simulation with the spare flops in the traced order file
+     - checks/floorplan.tcl, and the shift simulation with the 56 spare flops in the traced order file, both passing in R31
    * - S3
      - A rebuild from RTL moves the frozen outline. flow/floorplan.tcl derived the core from each netlist's scan-replaced area at 52%. The release 2.0 RTL synthesizes to 8,747.5 um² of scan-replaced area against release 1.1's 8,741.9, which gives another core. A netlist 70 um² smaller would give a die under the specification's bound of 33,797 um², while a few um² either way pass every check yet move every east and north pin of an abstract that the SoC has placed twice.
      - serious
      - The frozen die and core are fixed figures of the floorplan, and the abstract LEF's size and pin shapes are compared with release 1.1's, to which release 1.2's is byte-equal.
-     - Sign-off's die-area goal and the frozen-abstract comparison among the own checks
+     - Sign-off's die-area goal and checks/lef_frozen.py (seen failing on a pin moved by 0.048 um), both passing in R31
    * - S4
      - The revision cells stop the four-state reset check. checks/reset_x.sh read only the sequential Liberty and its Verilog model, and the tie cells are in the combinational library, so elaboration fails.
      - serious
      - The scripts that elaborate the RTL with kit cells read the library and model that hold the tie cells too.
-     - checks/reset_x.sh on the release 2.0 RTL
+     - checks/reset_x.sh on the release 2.0 RTL, failing before the fix and passing in R31
    * - S5
      - The spare check cannot pass on the first change that uses a spare. Such a change unties a used spare's inputs and loads its output, so the rules for unused spares fail on exactly the intended use.
      - moderate
      - A change writes the list of spares that it uses, and the check holds only the unused spares to those rules.
-     - checks/spares.tcl on the release 2.0 database now, with a list given in its README row's test, and on the first metal-only change
+     - checks/spares.tcl, passing in R31 with no list, and tried with a list on a scratch database (checks/README.rst). The first metal-only change will be its first real use.

@@ -1,7 +1,7 @@
 Calpe-MPT integration notes
 ===========================
 
-Calpe-MPT is hardened as one flat ASAP7 macro, ``calpe_mpt``, of 231.606 x 146.070 um with eight SRAMs inside, 295 signal pins on M4 and M5 and its supply pins on M9. The SoC places two copies, one per tracked beam. The ports and registers are specified in the Calpe-MPT interface note and the function in the Calpe-MPT plan. Figures here come from the release run R25 of release 1.1 (``make signoff`` from a clean checkout, SIGNOFF PASS) unless another run is named, and those that rest on the SRAMs' typical-only views are estimates. Release 1.2 (ECO 1 of release 1.1, run R28) adds six cells and reroutes 105 nets in the same placement, outline, pins and clock tree. Its sign-off figures differ from release 1.1's by under 0.5 ps of slack in functional mode (2.8 ps in shift mode's setup at SS, +139.8 against +142.6 ps), under 0.1 ps of mean clock arrival and 0.7 um² of cell area, so the figures of R25 stand for both releases except where this note gives release 1.2's own.
+Calpe-MPT is hardened as one flat ASAP7 macro, ``calpe_mpt``, of 231.606 x 146.070 um with eight SRAMs inside, 295 signal pins on M4 and M5 and its supply pins on M9. The SoC places two copies, one per tracked beam. The ports and registers are specified in the Calpe-MPT interface note and the function in the Calpe-MPT plan. Release 2.0 is the present base: the function of release 1.2 built afresh from RTL, with spare cells and a version field set in metal, in release 1.1's outline and pins. Figures here come from the release run R25 of release 1.1 (``make signoff`` from a clean checkout, SIGNOFF PASS) unless another run is named, and those that rest on the SRAMs' typical-only views are estimates. Release 2.0's own run R31 (SIGNOFF PASS) differs from R25 by 3.3 ps of setup at SS (+5.3 against +8.6 ps), 0.6 ps of hold at FF (+7.2 against +7.8 ps), 1.1 ps of mean clock arrival at SS (269.3 against 270.4 ps) and 40.0 um² of cell area (9,397.2 against 9,357.2), with the same power to 0.01 mW, so the figures of R25 stand for it except where this note gives R31's.
 
 Two copies
 ----------
@@ -319,17 +319,17 @@ The block has full scan in nine chains. ``scan_en`` high shifts the chains, and 
      - Flops
    * - 0 to 7
      - ``clk``
-     - 865 each
+     - 872 each (865 before release 2.0's spare flops)
    * - 8
      - ``hclk``
      - 98
 
-The chains hold 7,018 scan flops. The four flops of the two reset synchronizers (compute reset and compute-in-reset flag) have an asynchronous reset and no scan twin, and are left out. The tree stage orders each chain again by clock leaf, from later to earlier arrival between leaves, and then writes the order of every chain to ``build/calpe_mpt/scan_chains.txt`` by tracing it from its ``scan_in`` port. The test program must take the order from that file of the build it tests, since the order follows the tree. The chains carry 18,435 um of wire between flops and 2,322 um to and from the ports (run R25's tree stage; 15,034 and 2,139 um in placement order). A shift simulation that loads a distinct value into every flop and checks each flop against the file passes through all nine chains on R25 (checks/scan_shift.sh). Only functional and shift mode are signed off, so capture with ``test_mode`` high is not timed as a mode of its own.
+The chains hold 7,074 scan flops in release 2.0 (R31): 7,018 of the logic and the 56 spare flops. The four flops of the two reset synchronizers (compute reset and compute-in-reset flag) have an asynchronous reset and no scan twin, and are left out. The tree stage orders each chain again by clock leaf, from later to earlier arrival between leaves, and then writes the order of every chain to ``build/calpe_mpt/scan_chains.txt`` by tracing it from its ``scan_in`` port. The test program must take the order from that file of the build it tests, since the order follows the tree. The chains carry 18,435 um of wire between flops and 2,322 um to and from the ports (run R25's tree stage; 15,034 and 2,139 um in placement order). A shift simulation that loads a distinct value into every flop and checks each flop against the file passes through all nine chains on R25 (checks/scan_shift.sh). Only functional and shift mode are signed off, so capture with ``test_mode`` high is not timed as a mode of its own.
 
 Spare cells and version field
 -----------------------------
 
-Release 2.0, which is not yet signed off, carries spare cells for changes in metal alone. They are placed in groups of 16 RVT cells, one group for every 30 um of height in each region of rows (and east of the memory band, for every 30 um of width as well), so that every placed cell lies within 30 um of a group. Each group holds:
+Release 2.0 carries spare cells for changes in metal alone. They are placed in groups of 16 RVT cells, one group for every 30 um of height in each region of rows (and east of the memory band, for every 30 um of width as well), so that every placed cell lies within 30 um of a group. Each group holds:
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +360,7 @@ A spare's instance name is ``spare_<region>_<place>_<name>``. The regions are ``
 
 In every group the first input pin of each logic cell (in alphabetical order) is tied to the group's ``tielo_0`` and every other input to its ``tiehi_0``, and every logic output is open. The logic cells and the two tie cells are ``dont_touch``. The two flops have their D pin on ``tielo_0``, their SE pin on ``scan_en`` and their clock from a leaf of the compute clock tree, and they are stitched into the chain of their region like any other flop. A change that uses a spare flop therefore adds no clock sink and keeps the block full scan, but it must take the chain order of the new build's ``scan_chains.txt``. A change that uses a spare cell first clears ``dont_touch`` on the cell and on the tie nets it leaves, since OpenROAD refuses to reconnect them otherwise. It then disconnects the cell's pins from the tie nets, connects them to the logic, and lists the cell in its own list of used spares, which checks/spares.tcl reads so that only the unused spares are held to the rules above.
 
-``ID[7:0]``, the version field, is driven by revision cells rather than by constants. Every bit has a ``TIEHIx1_ASAP7_75t_R`` and a ``TIELOx1_ASAP7_75t_R`` side by side, named ``u_regs.u_revision.g_bit[<bit>].u_high`` and ``.u_low``. The cell of the bit's present value drives the read multiplexer, and its twin is unloaded and stands within 5 um (0.7 um at most on the placed database of R29). A metal-only change sets any version by moving each changed bit's net from one cell's output to its twin's. Release 2.0 reads version 0x02, so ``ID`` is 0x4D50_5402. ``ID[31:8]`` stay constants in the logic.
+``ID[7:0]``, the version field, is driven by revision cells rather than by constants. Every bit has a ``TIEHIx1_ASAP7_75t_R`` and a ``TIELOx1_ASAP7_75t_R`` side by side, named ``u_regs.u_revision.g_bit[<bit>].u_high`` and ``.u_low``. The cell of the bit's present value drives the read multiplexer, and its twin is unloaded and stands within 5 um (0.70 um at most in run R31). A metal-only change sets any version by moving each changed bit's net from one cell's output to its twin's. Release 2.0 reads version 0x02, so ``ID`` is 0x4D50_5402. ``ID[31:8]`` stay constants in the logic.
 
 Views
 -----
@@ -400,6 +400,6 @@ Views
 
 The kit's extraction rules have a single RC corner, so both Liberty models and sign-off at every corner use the same SPEF and differ only in their cells. The SRAMs have one typical view each, which both models take without a derate. Every arc that passes through an SRAM in the Liberty models, the SRAMs' power, and the IR drop therefore rest on typical-only data and are estimates. The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival, so they run only where that command is installed, and elsewhere the budgets above stand in for them.
 
-The abstract LEF and both Liberty models of release 1.1 were written by R25 and are committed in ``views/``, and those of release 1.2 were written by R28 and are committed in ``views/eco1/``. ``make eco1`` builds release 1.2's full set into ``build/eco1/views/``. Sign-off's rebuilt check holds each later build to the committed files. The GDS, the netlists, the SPEF and the SDC files are built by the same commands and are not committed. Release 1.2's abstract LEF is byte-equal to release 1.1's, and its Liberty models differ by at most 1.4 ps in any table value. Two builds from one tree-stage database wrote the same views (run R24).
+The abstract LEF and both Liberty models of release 2.0 were written by R31 and are committed in ``views/``. Those of releases 1.1 and 1.2 stay in their commits (README, section Release 2.0). Sign-off's rebuilt check holds each later build to the committed files. The GDS, the netlists, the SPEF and the SDC files are built by the same commands and are not committed. Release 2.0's abstract has release 1.1's size and pin shapes (checks/lef_frozen.py), and differs from it only in its obstructions.
 
-Run R28 read release 1.2's abstract and each Liberty model back under a netlist with two copies, one session a corner, as R18 did for release 1.0. Every signal pin of both copies was connected. Against the port budgets, with the SoC's port registers clocked at the middle of each model's insertion (251.2 ps for ``clk`` at SS, 159.3 ps at FF), the tightest slacks were +162.1 ps of setup at SS (steering) and +38.6 ps of hold at FF (FFT streams). With the port registers clocked at zero latency instead, the steering outputs miss setup by 89.1 ps at SS and the FFT inputs miss hold by 173.3 ps at SS, so the SoC's tree must allow for the insertion that the models carry.
+Run R31 read release 2.0's abstract and each Liberty model back under a netlist with two copies, one session a corner, as R18 and R28 did for the releases before. Every signal pin of both copies was connected. Against the port budgets, with the SoC's port registers clocked at the middle of each model's insertion (253.3 ps for ``clk`` at SS, 157.5 ps at FF), the tightest slacks were +176.8 ps of setup at SS (steering) and +25.1 ps of hold at FF (AHB inputs). With the port registers clocked at zero latency instead, the steering outputs miss setup by 76.6 ps at SS and the FFT inputs miss hold by 174.5 ps at SS, so the SoC's tree must allow for the insertion that the models carry.

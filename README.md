@@ -2,9 +2,9 @@
 
 Calpe-MPT is the monopulse pointing tracker of a flat-panel OFDM satellite terminal SoC. It takes the four FFT output streams of the subarray quadrants, estimates each quadrant's channel from the scattered pilots, forms the sum beam and the azimuth and elevation difference beams, and closes a second-order loop on the two phase slopes that steer the array. It is hardened as one flat ASAP7 macro, `calpe_mpt`, with eight SRAMs, at a 1.0625 GHz compute clock. The SoC carries two copies, one per tracked beam.
 
-![Routed layout, run R28](runs/img/r28_release_1_2.png)
+![Routed layout, run R31](runs/img/r31_release_2_0.png)
 
-The picture shows the routed design of release 1.2 (run R28): the memory band in the west (symbol and estimate memories of q0 and q2 in the first two columns, q1 and q3 in the next two), the logic channels between them, and the beamformer, correlator, divider and loop filter east of the band.
+The picture shows the routed design of release 2.0 (run R31): the memory band in the west (symbol and estimate memories of q0 and q2 in the first two columns, q1 and q3 in the next two), the logic channels between them, and the beamformer, correlator, divider and loop filter east of the band.
 
 ## Release 2.0
 
@@ -15,11 +15,22 @@ Release 2.0 is a new base built from RTL, with the function of release 1.2 and w
 - The outline and pins are release 1.1's, as fixed figures of the floorplan, and the abstract LEF is held to release 1.1's outline and pin shapes (checks/lef_frozen.py).
 - The ECO stage reports a stop of its second repair and leaves the result to the next pass on extracted wires (runs/r30_release_2_0_eco_stop.rst).
 
-Release 2.0 is not yet signed off. R29 built it through detailed route with no router violation and with setup +3.4 ps and hold +12.0 ps at global route (runs/r29_release_2_0_route.rst). The first clean `make signoff SIGNOFF_ARGS=--record THREADS=8` (R30, commit 90e7add) stopped in the ECO stage, where the resizer's second repair failed on one net after a hold repair. The stage now goes on from such a stop, and the next clean run is R31 (commit 7cccfe6). Until it has passed, release 1.2 below is the released block. `views/` still holds release 1.1's views, to which release 1.2's abstract is byte-equal, and release 1.2's Liberty models stay in its commits.
+Its figures come from run R31, `make signoff SIGNOFF_ARGS=--record THREADS=8` from a clean clone of commit 7cccfe6 with an empty build folder, as one command (runs/r31_release_2_0.rst). R31 gives SIGNOFF PASS (28 checks, both modes, SS, TT and FF) with release 1.1's goals, and every own check passes, the spare check and the frozen-abstract comparison among them. The commit that follows it adds R31's views to `views/` with their `[[rebuilt]]` entries, R31's figures in runs/signoff.csv and its record. R29 built the new RTL through detailed route first, and R30, the first clean run, stopped in the ECO stage (runs/r30_release_2_0_eco_stop.rst).
+
+| Release 2.0 target | Bar | R25 (release 1.1) | R28 (release 1.2) | R31 (release 2.0) |
+|---|---|---|---|---|
+| Setup slack at SS, sign-off, both modes | at least 0 | +8.6 ps | +9.1 ps | +5.3 ps |
+| Hold slack at FF, sign-off, ports included | at least 6 ps | +7.8 ps | +7.7 ps | +7.2 ps |
+| Cell area | at most 9,500 um² | 9,357.2 um² | 9,357.9 um² | 9,397.2 um² |
+| Power in the workload (clock network) | at most 66.59 mW | 65.89 (4.22) mW | 65.89 (4.22) mW | 65.89 (4.15) mW |
+| Outline and pins | release 1.1's | | byte-equal abstract | equal size and pin shapes (checks/lef_frozen.py) |
+| Spare groups (checks/spares.tcl) | complete, every cell within 30 um | none | none | 28 complete, 448 cells, 52.7 um², worst reach 25.1 um |
+| Revision cells | version set in metal, twin within 5 um | none | none | 0x02, twins within 0.70 um |
+| Mutants of ECO 1 and the revision cells (`[[fault]]`) | each fail the bench | | 5 of 5 | 6 of 6 |
 
 | Release | Signed off by | Commit of the clean run | Commit with its views and record | How to build it |
 |---|---|---|---|---|
-| 2.0 | not yet | 7cccfe6 (R31) | | `make signoff` at this commit |
+| 2.0 | R31 | 7cccfe6 | the commit that adds R31's record | `make signoff` at the head |
 | 1.2 | R28 | 9df14a0 | ac649f2 | `make signoff` at ac649f2 builds release 1.1 and the ECO level (`make eco1`) into `build/eco1` |
 | 1.1 | R25 | 132e8a2 | 2f8faac | `make signoff` at 2f8faac |
 | 1.0 | R17 | bad9613 (views script of 6ecd638) | 5b775ec | `make signoff` at 5b775ec |
@@ -77,30 +88,39 @@ That SIGNOFF PASS holds for R17's build only. A later clean rebuild of commit 87
 
 Figures name the run that made them (runs/README.rst). Figures that rest on the SRAMs' typical-only views (paths through the SRAMs, power, IR drop) are estimates.
 
-| Target | Specification | Release 1.2, R28 | Release 1.1, R25 | Release 1.0, R17 | Source |
-|---|---|---|---|---|---|
-| Compute clock | 1.0625 GHz at SS, 0.63 V, 100 C with 5% OCV; hold at FF | setup +9.1 ps at SS; hold +7.7 ps at FF (worst, an SRAM input) | setup +8.6 ps at SS; hold +7.8 ps at FF (worst, an SRAM's write data), +9.1 ps at the ports (worst, `fft2_last`) | setup +13.4 ps; hold +5.4 ps (`scan_in[5]`), +10.6 ps between registers | sign-off |
-| Fabric clock | 400 MHz | `hclk` setup +722.1 ps at SS, hold +10.9 ps at FF | `hclk` setup +722.1 ps at SS, hold +10.9 ps at FF | +789.2 / +14.1 ps | sign-off |
-| Scan shift | 100 MHz, full scan | shift mode setup +139.8 ps at SS, hold +7.7 ps at FF; shift simulation passes | shift mode setup +142.6 ps at SS (the `rst_n` bound), hold +7.8 ps at FF; 7,018 scan flops in 9 chains; shift simulation passes | setup +143.1 ps (the `rst_n` bound), hold +5.4 ps | sign-off and checks/scan_shift.sh |
-| Latency, last bin to steering update | at most 1,202 cycles | 1,074 cycles | 1,074 cycles | 1,074 | sign-off goals |
-| Throughput | 100% of offered bins | 100% | 100% | 100% | sign-off goals |
-| SLVT share of cells | at most 35% | 2.60% | 2.60% | 2.34% | checks/vt_mix.tcl |
-| Starting utilization | 52%, 1.6:1 outline | as release 1.1; 54.3% after routing | 52.0%, core 1.59:1; 54.3% after routing | 55.3% after routing | checks/floorplan.tcl |
-| Outline | fixed at RTL freeze | as release 1.1, kept by `[frozen]` | die 33,831 um², within the locked goal | the same | sign-off goals |
-| Cells | about 50,000, at most 100,000 | 65,786 synthesized from the patched RTL; 71,441 placed | 66,346 synthesized (TAPS 2), 71,435 placed | 76,045 placed | sign-off |
-| Static IR drop | at most 2% per rail | 1.24% (8.65 mV) on VDD at TT | 1.24% (8.65 mV) on VDD at TT | 1.33% | sign-off |
-| Routing layers | M1 to M7, a third of M7 kept | as release 1.1; the abstract LEF is byte-equal to release 1.1's | no signal above M7; 1,207 of 3,619 M7 tracks kept, no signal in them, open in the abstract LEF | the same | sign-off, checks/floorplan.tcl and checks/lef_abstract.tcl |
-| Port registers | sum and steering within 30 ps of the mean clock arrival | within 10.8 ps (sum) and 2.6 ps (steering) at SS | within 10.8 ps (sum) and 2.6 ps (steering) at SS | 16.5 / 4.1 ps | checks/clock_skew.tcl |
-| Slew and capacitance | Liberty limits | met | met | met | sign-off |
-| DRC, LVS | no class of error beyond a stock block's | no marker beyond the stock classes in any of 38 draws; LVS passes | no marker beyond the stock classes; LVS passes | the same | sign-off |
-| Power | (for the record) | 65.89 mW in the workload at TT (clock network 4.22) | 65.89 mW in the workload at TT: 25.85 mW in the standard cells (clock network 4.22) and 40.04 mW on the SRAMs, their typical-only Liberty power plus the specification's 16 mW that sign-off adds to it | 66.6 mW (clock network 4.60) | sign-off |
+| Target | Specification | Release 2.0, R31 | Release 1.2, R28 | Release 1.1, R25 | Release 1.0, R17 | Source |
+|----|---|---|---|---|---|---|
+| Compute clock | 1.0625 GHz at SS, 0.63 V, 100 C with 5% OCV; hold at FF | setup +5.3 ps at SS; hold +7.2 ps at FF | setup +9.1 ps at SS; hold +7.7 ps at FF (worst, an SRAM input) | setup +8.6 ps at SS; hold +7.8 ps at FF (worst, an SRAM's write data), +9.1 ps at the ports (worst, `fft2_last`) | setup +13.4 ps; hold +5.4 ps (`scan_in[5]`), +10.6 ps between registers | sign-off |
+| Fabric clock | 400 MHz | `hclk` met in both modes at every corner | `hclk` setup +722.1 ps at SS, hold +10.9 ps at FF | `hclk` setup +722.1 ps at SS, hold +10.9 ps at FF | +789.2 / +14.1 ps | sign-off |
+| Scan shift | 100 MHz, full scan | shift mode setup +320.9 ps at SS, hold +7.2 ps at FF; 7,074 scan flops in 9 chains (56 of them spares); shift simulation passes | shift mode setup +139.8 ps at SS, hold +7.7 ps at FF; shift simulation passes | shift mode setup +142.6 ps at SS (the `rst_n` bound), hold +7.8 ps at FF; 7,018 scan flops in 9 chains; shift simulation passes | setup +143.1 ps (the `rst_n` bound), hold +5.4 ps | sign-off and checks/scan_shift.sh |
+| Latency, last bin to steering update | at most 1,202 cycles | 1,074 cycles | 1,074 cycles | 1,074 cycles | 1,074 | sign-off goals |
+| Throughput | 100% of offered bins | 100% | 100% | 100% | 100% | sign-off goals |
+| SLVT share of cells | at most 35% | 2.07% | 2.60% | 2.60% | 2.34% | checks/vt_mix.tcl |
+| Starting utilization | 52%, 1.6:1 outline | 52.0% in release 1.1's core; 54.4% after routing | as release 1.1; 54.3% after routing | 52.0%, core 1.59:1; 54.3% after routing | 55.3% after routing | checks/floorplan.tcl |
+| Outline | fixed at RTL freeze | release 1.1's die, 33,831 um², as fixed figures | as release 1.1, kept by `[frozen]` | die 33,831 um², within the locked goal | the same | sign-off goals |
+| Cells | about 50,000, at most 100,000 | 66,336 synthesized; 71,747 placed, 448 of them spares | 65,786 synthesized from the patched RTL; 71,441 placed | 66,346 synthesized (TAPS 2), 71,435 placed | 76,045 placed | sign-off |
+| Static IR drop | at most 2% per rail | 1.33% (9.28 mV) on VDD at TT | 1.24% (8.65 mV) on VDD at TT | 1.24% (8.65 mV) on VDD at TT | 1.33% | sign-off |
+| Routing layers | M1 to M7, a third of M7 kept | as release 1.1; the abstract's size and pin shapes equal release 1.1's | as release 1.1; the abstract LEF is byte-equal to release 1.1's | no signal above M7; 1,207 of 3,619 M7 tracks kept, no signal in them, open in the abstract LEF | the same | sign-off, checks/floorplan.tcl and checks/lef_abstract.tcl |
+| Port registers | sum and steering within 30 ps of the mean clock arrival | within 10.5 ps (sum) and 8.9 ps (steering) at SS | within 10.8 ps (sum) and 2.6 ps (steering) at SS | within 10.8 ps (sum) and 2.6 ps (steering) at SS | 16.5 / 4.1 ps | checks/clock_skew.tcl |
+| Slew and capacitance | Liberty limits | met | met | met | met | sign-off |
+| DRC, LVS | no class of error beyond a stock block's | no marker beyond the stock classes; LVS passes | no marker beyond the stock classes in any of 38 draws; LVS passes | no marker beyond the stock classes; LVS passes | the same | sign-off |
+| Power | (for the record) | 65.89 mW in the workload at TT (clock network 4.15) | 65.89 mW in the workload at TT (clock network 4.22) | 65.89 mW in the workload at TT: 25.85 mW in the standard cells (clock network 4.22) and 40.04 mW on the SRAMs, their typical-only Liberty power plus the specification's 16 mW that sign-off adds to it | 66.6 mW (clock network 4.60) | sign-off |
 
 ## Closed and open
 
+Closed in release 2.0:
+
+- ECO 1 is part of the RTL, the model, the bench and its cases, and its five mutants and one of the revision cells are `[[fault]]` entries that each fail the bench (R31's `faults`, 6 of 6). The mutants draw the same three survivors as before, argued in tb/README.rst.
+- Spare groups by region and revision cells, with their own check on the final database, and the outline and pins of release 1.1 held by the floorplan's fixed figures and the frozen-abstract comparison (R31).
+- The views of release 2.0 were read back under a two-copy netlist, one session a corner, with every signal pin connected. The tightest slacks against the port budgets are +176.8 ps of setup at SS (steering) and +25.1 ps of hold at FF (AHB inputs).
+
 Open in release 2.0:
 
-- It is not yet signed off: R31, the clean run of commit 7cccfe6, is the next decision. Its hold at FF on extracted wires before the ECO stage was 2.7 ps in R30 (one port path, `fft2_last`), which the ECO stage must raise to 6 ps.
-- The ECO stage's second repair stops on RSZ-0074 after a hold repair, for a reason not found (runs/r30_release_2_0_eco_stop.rst). The stage goes on and leaves the judgement to its next pass.
+- Setup at SS is 5.3 ps against release 1.1's 8.6 ps, and hold at FF 7.2 ps against 7.8 ps. Before the ECO stage, hold on extracted wires was 2.7 ps at the `fft2_last` port register, which the stage's one hold buffer fixed.
+- The ECO stage's second repair stops on RSZ-0074 after a hold repair, for a reason not found (runs/r30_release_2_0_eco_stop.rst). The stage goes on and leaves the judgement to its next pass on extracted wires, which in R31 passed at once.
+- Shift mode's setup at SS reads +320.9 ps against R25's +142.6 ps. The cause was not looked into.
+- No metal-only change has used the spares yet, so the used-spares list of checks/spares.tcl has been tried only on scratch databases.
+- DRC ran on sign-off's own draw of 72 of the die's 360 windows, with no further seeds.
 - `duplicates` lists checks/spares.tcl against flow/spares.tcl (the group's cell table) and against other checks (the figure and miss printing). The check keeps its own table on purpose, so that a wrong table in the flow does not pass its own check.
 
 Closed in release 1.2:
