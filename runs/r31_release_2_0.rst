@@ -142,6 +142,28 @@ Read-back of the views
 
 ``flow/readback.tcl`` read release 2.0's abstract and each Liberty model under a netlist with two copies, one session a corner, as R28 did. Both sessions linked 2 copies with 0 signal pins unconnected and wrote no warning. With the SoC's port registers at the middle of each model's insertion (253.3 ps for ``clk`` at SS, 157.5 ps at FF), the tightest slacks against the port budgets are +176.8 ps of setup at SS (steering) and +25.1 ps of hold at FF (AHB inputs). At zero latency the steering outputs miss setup by 76.6 ps at SS and the FFT inputs miss hold by 174.5 ps at SS, so the SoC's tree must allow for the insertion that the models carry, as for release 1.2.
 
+Release run
+-----------
+
+Commit 15a39bc adds R31's views with their ``[[rebuilt]]`` entries and R31's figures in runs/signoff.csv. ``make signoff SIGNOFF_ARGS=--release THREADS=8`` at that commit, on R31's build folder, rebuilt nothing::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    SIGNOFF PASS calpe_mpt: 31 passed; not applicable: frozen, antenna, levels
+    CHECK lef_abstract PASS
+    CHECK lef_frozen PASS
+    CHECK floorplan PASS
+    CHECK spares PASS
+    CHECK scan_shift PASS
+    CHECK reset_x PASS
+    CHECK vt_mix PASS
+    CHECK clock_skew PASS
+    CHECK hold_buffers PASS
+
+It took 22 minutes.
+
+CI on a clean clone of 15a39bc passed in 11 min 59 s (THREADS=4, empty HOME), beside the release run.
+
 Not run
 -------
 

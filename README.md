@@ -15,7 +15,7 @@ Release 2.0 is a new base built from RTL, with the function of release 1.2 and w
 - The outline and pins are release 1.1's, as fixed figures of the floorplan, and the abstract LEF is held to release 1.1's outline and pin shapes (checks/lef_frozen.py).
 - The ECO stage reports a stop of its second repair and leaves the result to the next pass on extracted wires (runs/r30_release_2_0_eco_stop.rst).
 
-Its figures come from run R31, `make signoff SIGNOFF_ARGS=--record THREADS=8` from a clean clone of commit 7cccfe6 with an empty build folder, as one command (runs/r31_release_2_0.rst). R31 gives SIGNOFF PASS (28 checks, both modes, SS, TT and FF) with release 1.1's goals, and every own check passes, the spare check and the frozen-abstract comparison among them. The commit that follows it adds R31's views to `views/` with their `[[rebuilt]]` entries, R31's figures in runs/signoff.csv and its record. R29 built the new RTL through detailed route first, and R30, the first clean run, stopped in the ECO stage (runs/r30_release_2_0_eco_stop.rst).
+Its figures come from run R31, `make signoff SIGNOFF_ARGS=--record THREADS=8` from a clean clone of commit 7cccfe6 with an empty build folder, as one command (runs/r31_release_2_0.rst). R31 gives SIGNOFF PASS (28 checks, both modes, SS, TT and FF) with release 1.1's goals, and every own check passes, the spare check and the frozen-abstract comparison among them. The commit that follows it, 15a39bc, adds R31's views to `views/` with their `[[rebuilt]]` entries, R31's figures in runs/signoff.csv and its record. On R31's build folder at that commit, `make signoff SIGNOFF_ARGS=--release` rebuilt nothing and gives SIGNOFF PASS under the release bars (31 checks, with the lock, the rebuilt views and the record judged too), and every own check passes again. R29 built the new RTL through detailed route first, and R30, the first clean run, stopped in the ECO stage (runs/r30_release_2_0_eco_stop.rst).
 
 | Release 2.0 target | Bar | R25 (release 1.1) | R28 (release 1.2) | R31 (release 2.0) |
 |---|---|---|---|---|
@@ -30,7 +30,7 @@ Its figures come from run R31, `make signoff SIGNOFF_ARGS=--record THREADS=8` fr
 
 | Release | Signed off by | Commit of the clean run | Commit with its views and record | How to build it |
 |---|---|---|---|---|
-| 2.0 | R31 | 7cccfe6 | the commit that adds R31's record | `make signoff` at the head |
+| 2.0 | R31 | 7cccfe6 | 15a39bc | `make signoff` at 15a39bc or later |
 | 1.2 | R28 | 9df14a0 | ac649f2 | `make signoff` at ac649f2 builds release 1.1 and the ECO level (`make eco1`) into `build/eco1` |
 | 1.1 | R25 | 132e8a2 | 2f8faac | `make signoff` at 2f8faac |
 | 1.0 | R17 | bad9613 (views script of 6ecd638) | 5b775ec | `make signoff` at 5b775ec |
@@ -164,7 +164,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 
 ## Test
 
-`make test` is the test command that CI (`.ci/run`) calls. It runs the model tests, `signoff run signoff/calpe_mpt.toml --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan check (`checks/floorplan.tcl`) and the spare check (`checks/spares.tcl`) on the placed database. A clean run of CI took 11 minutes 25 seconds at commit 90e7add (THREADS=4, empty HOME), with a clean build sharing the machine. Open items would stand in `signoff/pending`, a row each with its reason.
+`make test` is the test command that CI (`.ci/run`) calls. It runs the model tests, `signoff run signoff/calpe_mpt.toml --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan check (`checks/floorplan.tcl`) and the spare check (`checks/spares.tcl`) on the placed database. A clean run of CI took 11 minutes 59 seconds at commit 15a39bc (THREADS=4, empty HOME), with the release run sharing the machine. Open items would stand in `signoff/pending`, a row each with its reason.
 
 ## Build
 
