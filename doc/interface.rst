@@ -142,7 +142,9 @@ The following are framing errors. Each drops the whole symbol in all four quadra
 * ``first`` after fewer than 128 idle cycles since the quadrant's previous ``last`` or stray bin,
 * first bins more than 16 cycles apart, that is, a quadrant whose ``first`` is not seen within 16 cycles after the earliest one. First bins exactly 16 cycles apart are accepted.
 
-A bin with ``valid`` outside a symbol and without ``first`` (a stray bin) is ignored. It is not counted, but it restarts the idle count of its quadrant. A quadrant stops writing its memories at its own first framing error and resumes at its next ``first``. A dropped symbol is not played and does not update the loop, and it restarts the warm-up (section Warm-up).
+A bin with ``valid`` outside a symbol and without ``first`` (a stray bin) is ignored. It is not counted, but it restarts the idle count of its quadrant. A dropped symbol is not played and does not update the loop, and it restarts the warm-up (section Warm-up).
+
+A quadrant stops writing its memories at its own first framing error, and the bin that carries the error is not written. It resumes at its next ``first`` that opens or joins a symbol, so a ``first`` that comes while other quadrants are still receiving the dropped symbol is ignored. A quadrant whose ``first`` comes more than 16 cycles after the earliest writes nothing of that symbol. If every quadrant that joined a symbol has stopped at its own error before those 16 cycles have passed, the symbol closes 17 cycles after its earliest first bin. A later ``first`` then opens a new symbol, which advances the input phase and is dropped and counted again unless all four quadrants join it.
 
 Note that the idle count is a count of cycles with ``valid`` low, so a ``first`` exactly 128 cycles after a ``last`` follows 127 idle cycles and is an error, and one 129 cycles after it is accepted.
 
@@ -167,6 +169,8 @@ The slave accepts 32-bit word accesses at word-aligned addresses. Every access c
 * ``hsize`` is not 3'b010,
 * the compute domain is in reset, as seen through the compute-in-reset flag (section Resets).
 
+For an address or size that is not accepted, and for an address phase sampled while the compute-in-reset flag is set, the ERROR response begins in the first cycle of the data phase, with no wait state. An access that was already taken when the flag is set ends with ERROR after its wait states (section Resets).
+
 Writes to read-only registers are ignored with an OKAY response. Reads of write-only fields return zero. ``htrans`` IDLE and BUSY get a zero-wait OKAY response. Only one access is in flight at a time. The master's ``hready`` qualifies the address phase as usual.
 
 The wait states of an OKAY access are:
@@ -176,22 +180,24 @@ The wait states of an OKAY access are:
 
    * - Access
      - Wait states
-   * - Address phase after an idle bus
+   * - Address phase after an idle bus, or in the cycle that completes an ERROR response to an address or size that is not accepted
      - 5 or 6
-   * - Address phase in the cycle that completes the previous access
+   * - Address phase in the cycle that completes the previous OKAY access
      - 6 or 7
-   * - ``SLOPE_AZ``, ``SLOPE_EL``, ``INTEG_AZ`` or ``INTEG_EL`` while the loop or the scrub uses the read port
-     - one more
+   * - Read of ``SLOPE_AZ``, ``SLOPE_EL``, ``INTEG_AZ`` or ``INTEG_EL``
+     - one more than the row that applies, and up to two more again while a loop update holds the read port (its cycles 1 to 4, 9 and 10). A write takes none.
    * - First access after a fabric reset, address phase in the first cycle with ``hresetn`` high
-     - 13 or 14
+     - 13 or 14, or 15 when the reset cut an access in flight
    * - First OKAY access after a compute reset, polled back to back from the release
-     - 9 to 11
+     - 9 to 11 when ``rst_n`` was low for two ``clk`` cycles or more, and at most 14 after a shorter pulse
+   * - Any other access that waits for the probe after either reset
+     - at most 14
 
-The spread within a row comes from the phase between the two clocks. A back-to-back access waits longer because the request and acknowledge levels must both return to zero first.
+The spread within a row comes from the phase between the two clocks. A back-to-back access waits longer because the request and acknowledge levels must both return to zero first. An ERROR for an address or size that is not accepted raises no request, so an access after it waits as after an idle bus. A read of a loop state word passes three more ``clk`` registers than other reads on its way to the read port of the loop filter and back, so it answers three ``clk`` cycles later. A loop update holds that port for four cycles in a row and then for two, and software goes before the scrub, so the scrub never delays a read.
 
 After either reset the bridge sends a probe on its own, a read of ``ID`` whose answer is dropped, and an access that arrives meanwhile waits for it. The compute half answers the first request after its own reset without performing it. We need this because a write raised just before the slave sees a compute reset could otherwise be performed after that reset. The probe is normally the request that gets this empty answer. After a fabric reset the probe also takes any acknowledge still owed to the access that the reset dropped.
 
-``irq`` is high while any ``STATUS`` sticky bit is set whose bit in ``IRQ_ENABLE`` is set. It is synchronized into ``hclk`` and follows a change of either register within about five ``hclk`` cycles.
+``irq`` is high while any ``STATUS`` sticky bit is set whose bit in ``IRQ_ENABLE`` is set. It is registered on ``clk``, passes a two-flop synchronizer into ``hclk``, and follows a change of either register within three ``hclk`` cycles.
 
 Register map
 ------------
@@ -323,7 +329,7 @@ A write to ``CONTROL`` always loads ``enable`` and ``loop_run`` from bits 0 and 
 Pilot phase and seed
 --------------------
 
-The compute domain keeps an input phase, a two-bit symbol count. A symbol opens at its earliest first bin when no symbol is open, the clear sweep has ended and ``CONTROL.enable`` is high. The input phase is latched when a symbol opens and advances by one for the next one, whether that symbol is later played or dropped. The first symbol to open after a compute reset has input phase 0.
+The compute domain keeps an input phase, a two-bit symbol count. A symbol opens at its earliest first bin when no symbol is open and ``CONTROL.enable`` is high. The input phase is latched when a symbol opens and advances by one for the next one, whether that symbol is later played or dropped. A symbol that opens before the clear sweep has ended is ignored and does not advance it (section Resets), so the first symbol to open after the sweep has input phase 0.
 
 While ``CONTROL.enable`` is low a first bin opens no symbol, so its bins are ignored and the input phase holds. A symbol that opened before ``enable`` fell is received and played as usual.
 
@@ -354,12 +360,12 @@ Where a ``PILOT_PHASE`` write meets other requests, the outcome is:
 Warm-up
 -------
 
-After a compute reset, and after any dropped symbol, a first bin seen while ``CONTROL.enable`` is low, a ``PILOT_PHASE`` write that changes the offset or a rising ``CONTROL.enable``, the next eight accepted symbols are played in warm-up: the extrapolation age d is forced to 0 and the loop holds, so v and θ do not change, while e is still computed and shown. The warm-up state is latched for each symbol when it is declared ready and travels with it, so a drop or write that occurs while a symbol is being played affects only later symbols. ``STATUS.warm_up`` is high while the next ready symbol would be played in warm-up.
+After a compute reset, and after any dropped symbol, a first bin seen while no symbol is open and ``CONTROL.enable`` is low, a ``PILOT_PHASE`` write that changes the offset or a rising ``CONTROL.enable``, the next eight accepted symbols are played in warm-up: the extrapolation age d is forced to 0 and the loop holds, so v and θ do not change, while e is still computed and shown. The warm-up state is latched for each symbol when it is declared ready and travels with it, so a drop or write that occurs while a symbol is being played affects only later symbols. ``STATUS.warm_up`` is high while fewer than eight symbols have been declared ready since the warm-up last restarted. A restart by a ``PILOT_PHASE`` write shows from the next symbol that opens, and one by ``CONTROL.enable`` from its rise or from a first bin seen while it is low and no symbol is open.
 
 Loop state words
 ----------------
 
-The four state words v_az, v_el, θ_az and θ_el are stored as SEC-DED codewords. Every read decodes and corrects: the loop update, the scrub, an AHB read and the steering output. A single error is corrected, written back in the same cycle and counted once. A double error marks the word bad, is counted once, and sets ``STATUS.ecc_uncorrectable``. The loop then holds that axis and the steering bus repeats its last good slope. A software write to a bad word stores the new value and clears the mark. An AHB read of a word with a double error, marked bad or not, answers OKAY with the data bits of the stored codeword as they are, uncorrected.
+The four state words v_az, v_el, θ_az and θ_el are stored as SEC-DED codewords. Every read decodes and corrects: the loop update, the scrub, an AHB read and the steering output. A single error is corrected, written back in the same cycle and counted once. A double error marks the word bad, is counted once, and sets ``STATUS.ecc_uncorrectable``. The loop then holds that axis and the steering bus repeats its last good slope. A software write to a bad word stores the new value and clears the mark. A read that finds a double error in a word that is already marked bad counts nothing and sets no ``STATUS`` bit. An AHB read of a word with a double error, marked bad or not, answers OKAY with the data bits of the stored codeword as they are, uncorrected.
 
 The loop update of a played symbol takes ten cycles. It reads θ_az, θ_el, v_az and v_el in its cycles 1 to 4, writes back the words of each axis that does not hold in cycle 8, and reads θ_az and θ_el for the steering bus in cycles 9 and 10. Cycle 1 ends 22 cycles after the edge that samples ``sum_last``, and ``steer_valid`` is sampled 32 cycles after that edge. The update reads all four words even for an axis that holds, so every update finds an error in any word. It takes its settings at these points:
 
@@ -375,9 +381,9 @@ The loop update of a played symbol takes ten cycles. It reads θ_az, θ_el, v_az
    * - ``LOOP_KP``
      - cycle 3 for azimuth, cycle 4 for elevation
    * - ``CONTROL.loop_run`` and the bad flags
-     - cycle 8
+     - cycle 8. An axis also holds when this update's read of one of its words found a double error, even if software rewrote that word in the cycle of that read or later.
 
-A write that lands inside the update can therefore reach one axis and not the other. The warm-up state is taken earlier, when the symbol is declared ready (section Warm-up).
+A write that lands in the cycle that takes a setting may or may not reach it. A write that lands inside the update can therefore reach one axis and not the other. The warm-up state is taken earlier, when the symbol is declared ready (section Warm-up).
 
 The scrub reads v_az, v_el, θ_az and θ_el, in this order, in the next free cycles of the read port. It runs first 1,152 cycles after the compute reset is released and then every 1,152 cycles, whether or not symbols arrive.
 
@@ -391,11 +397,13 @@ Where requests meet on one word, the outcome is:
    * - Software write to a word in any cycle from the loop's read of that word to its write-back, both included
      - The software value stays. The loop's write-back of that word is cancelled, and the loop's other words are written as usual.
    * - ``ECC_INJECT`` on a word in the same window
-     - The write-back of that word is cancelled, so the injected error stays and is found by the next read.
+     - The write-back of that word is cancelled, so the injected error stays and is found by the next read. An injection that flips nothing cancels the write-back as well.
    * - Software write to a word and a read of it that finds an error, in the same cycle
-     - The software value is stored. A single error is still counted. A double error is neither counted nor marked.
+     - The software value is stored. A single error is still counted. A double error is neither counted nor marked. If the read is the loop update's, that axis holds in this update.
    * - Scrub and any other read of a word in the same cycle
-     - The word has one read port. The loop goes first, then software, then the scrub, which waits a cycle. An error found is counted once.
+     - The word has one read port. The loop goes first, then software, then the scrub, which waits for the next free cycle. An error found is counted once.
+   * - ``ECC_INJECT`` on a word in the cycle of a read that corrects it
+     - The injected flips are applied to the corrected word.
    * - Software write and ``ECC_INJECT``
      - Never simultaneous, because the slave carries one access at a time.
    * - Software read of a word during a loop update
@@ -411,8 +419,8 @@ The two resets are independent. Every register of a domain takes its reset value
 * Every compute register, counter and loop state word returns to its reset value, and ``steer_az`` and ``steer_el`` go to zero. The estimate memories are cleared by a 256-cycle sweep after the release. The symbol memories hold stale data that is never played.
 * A symbol in playback is cut short. ``sum_valid`` is low from the first ``clk`` edge after ``rst_n`` falls, the symbol ends without ``sum_last``, and it gets no ``steer_valid``.
 * ``sum_valid`` and ``steer_valid`` stay low until a symbol has been received and played after the release.
-* The FFT inputs are ignored until the sweep has ended and a ``first`` arrives on any quadrant. All four quadrants are armed together at that ``first``, and a symbol that began before it is ignored and not counted.
-* The AHB slave answers ERROR to every access while the compute-in-reset flag is set. The flag is set 1 to 2 ``hclk`` cycles after ``rst_n`` falls and clears 3 to 4 ``hclk`` cycles after it rises. An access whose acknowledge reaches the slave before the flag is set still completes with OKAY, up to 2 ``hclk`` cycles after ``rst_n`` falls, and its write took effect before the reset. Any other access in flight answers ERROR, and its write either took effect before the reset or is lost with it.
+* The framing check of every quadrant runs from the release, outside a symbol and with its idle count at zero, so the rest of a burst cut by the reset arrives as stray bins. A symbol whose earliest first bin is sampled before the sweep has ended, at or before the 257th ``clk`` edge after ``rst_n`` rises, is ignored. It is not written, played or counted, and it does not advance the input phase. Like any symbol it takes the first bins of other quadrants for 16 cycles, also after the sweep has ended, and stays open while any of them is receiving it. The next ``first`` after it has closed opens a symbol as usual, and the framing check can drop and count that one (after a stray bin fewer than 128 idle cycles before it, for example).
+* The AHB slave answers ERROR to every access while the compute-in-reset flag is set. The flag is set 1 to 2 ``hclk`` cycles after ``rst_n`` falls and clears 3 to 4 ``hclk`` cycles after it rises. An access whose acknowledge reaches the slave before the flag is set still completes with OKAY, with ``hreadyout`` high from the second ``hclk`` edge after ``rst_n`` falls at the latest, and its write took effect before the reset. Any other access in flight answers ERROR, whose first cycle follows the third ``hclk`` edge after ``rst_n`` falls, and its write either took effect before the reset or is lost with it.
 * The fabric side keeps its state. ``irq`` falls once the cleared ``STATUS`` has crossed.
 
 ``hresetn`` asserted alone has these effects:

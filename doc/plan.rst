@@ -156,7 +156,7 @@ Loop filter
 
 For each axis, with the 16-bit unsigned gains Kp and Ki, e in Q1.15, the 32-bit integrator v and the 20-bit slope θ:
 
-* the loop holds, and v and θ keep their values, when the symbol is in warm-up, ``CONTROL.loop_run`` is 0, the symbol is a low-power symbol, or either word of the axis is marked bad;
+* the loop holds, and v and θ keep their values, when the symbol is in warm-up, ``CONTROL.loop_run`` is 0, the symbol is a low-power symbol, or either word of the axis is marked bad or was read with a double error by this update;
 * otherwise m_i = Ki·e, and v' = sat_32(v + m_i), except that v' = v when θ = 2^19 − 1 and m_i > 0, or θ = −2^19 and m_i < 0 (no wind-up against a saturated slope);
 * u = Kp·e + v', and θ' = sat_20(θ + ((u + 2^15) >> 16)).
 
