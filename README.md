@@ -121,6 +121,8 @@ Open in release 2.0:
 - Shift mode's setup at SS reads +320.9 ps against R25's +142.6 ps. The cause was not looked into.
 - No metal-only change has used the spares yet, so the used-spares list of checks/spares.tcl has been tried only on scratch databases.
 - DRC ran on sign-off's own draw of 72 of the die's 360 windows, with no further seeds.
+- After an `rst_n` pulse shorter than one `hclk` cycle, a read can answer OKAY with the data of the bridge's previous request: `ID` (0x4D50_5402), or in a chain of accesses another register's value. A request that the slave raises on the edge that sets the compute-in-reset flag is taken by the compute half, already out of reset, as its empty first request. When that acknowledge reaches the fabric's synchronizer just too late for the cancel edge, it completes the probe that follows the flag, and the probe's own answer then completes the next access. Zero-delay simulation cannot show it. Scratch simulations of the RTL of commit 66ffd51 (Verilator, benches not committed) reproduced it with 70 ps on each synchronizer input, and with 20 to 100 ps the window of clock phase was the two inputs' delays less 29.4 ps (12 to 172 ps of the 941 ps period). In 600,000 random scenarios with either capture taken at random near an edge, 2.95 million writes were checked and none was lost, repeated or performed after the reset. By the RTL, a pulse of at least 7.5 ns (three `hclk` cycles) cannot cause it, because the compute half is then still in reset when the slave cancels the request. The RTL is unchanged, and no test in the repository reproduces it.
+- A further flip that leaves a single error in a word already marked bad is corrected and counted by the RTL, while the reference model does not decode a marked word. No case flips a marked word again, so the bench does not compare the two there.
 - `duplicates` lists checks/spares.tcl against flow/spares.tcl (the group's cell table) and against other checks (the figure and miss printing). The check keeps its own table on purpose, so that a wrong table in the flow does not pass its own check.
 
 Closed in release 1.2:
