@@ -169,7 +169,7 @@ The slave accepts 32-bit word accesses at word-aligned addresses. Every access c
 * ``hsize`` is not 3'b010,
 * the compute domain is in reset, as seen through the compute-in-reset flag (section Resets).
 
-For an address or size that is not accepted, and for an address phase sampled while the compute-in-reset flag is set, the ERROR response begins in the first cycle of the data phase, with no wait state. An access that was already taken when the flag is set ends with ERROR after its wait states (section Resets).
+For an address or size that is not accepted, and for an address phase sampled while the compute-in-reset flag is set, the ERROR response begins in the first cycle of the data phase, with no wait state. An access that was already taken when the flag is set, and has not completed, ends with ERROR after its wait states (section Resets).
 
 Writes to read-only registers are ignored with an OKAY response. Reads of write-only fields return zero. ``htrans`` IDLE and BUSY get a zero-wait OKAY response. Only one access is in flight at a time. The master's ``hready`` qualifies the address phase as usual.
 
