@@ -43,7 +43,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=skew", "+test=phase_seed", "+test=framing", "+test=pointing",
-                 "+test=extremes", "+test=reset_compute", "+test=reset_fabric", "+test=ecc", "+test=ahb"]
+                 "+test=extremes", "+test=reset_compute", "+test=reset_phase", "+test=reset_fabric", "+test=ecc",
+                 "+test=ahb"]
   },
   "spec": "doc/plan.rst",
   "model": "model/mpt_model.py",

@@ -49,10 +49,29 @@ module mpt_reg_bridge (
   // After either reset the first request is a probe, a read of ID whose answer
   // is dropped. A request raised before the slave sees a compute reset can reach
   // the compute half just after that reset ends, so the compute half answers its
-  // first request without performing it. After a fabric reset the probe takes
-  // any acknowledge still owed to the request that the reset dropped.
+  // first request without performing it.
+  //
+  // A request dropped by a cancel or a fabric reset can still be taken by the
+  // compute half for up to three clk edges, whose acknowledge then falls one
+  // edge later, so it may not reach acknowledge_seen until well after the drop.
+  // The probe therefore waits four hclk edges after the last cancel or reset
+  // edge. Any such acknowledge has then come and gone through the synchronizer,
+  // even with each capture taken one edge late, so only the probe's own answer
+  // can complete it.
+  localparam logic [2:0] SETTLE_EDGES = 3'd4;
+
+  logic [2:0] settle;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn || cancel) begin
+      settle <= SETTLE_EDGES;
+    end else if (settle != 3'd0) begin
+      settle <= settle - 3'd1;
+    end
+  end
+
   assign acknowledged = request & acknowledge_seen;
-  assign start_probe  = resync & ~request & ~acknowledge_seen & ~cancel;
+  assign start_probe  = resync & ~request & ~acknowledge_seen & ~cancel & (settle == 3'd0);
   assign start        = issue | start_probe;
   assign ready        = ~request & ~acknowledge_seen & ~resync;
   assign done         = acknowledged & ~probe;
@@ -110,8 +129,10 @@ module mpt_reg_bridge (
 
   assign accept = armed & request_seen & ~pending & ~acknowledge;
 
-  // An answer that returns while the request is low gets no acknowledge. One
-  // that returns after a fabric reset, while the probe is up, completes the probe.
+  // An answer that returns while the request is low gets no acknowledge. The
+  // register file answers within a few clk cycles, well inside the probe's
+  // wait after a fabric reset, so an answer owed to a dropped request never
+  // meets the probe.
   assign answer = pending & resp_valid & request_seen;
 
   always_ff @(posedge clk) begin
