@@ -38,8 +38,8 @@ First review
    * - R5
      - A one-cycle rst_n pulse during a held request replays the write on reset registers, and a stale acknowledge completes the next access with old data.
      - serious
-     - A compute-in-reset flag into hclk, ERROR and request drop while it is set, and a compute half that takes a request only after seeing it low since its reset.
-     - ``reset_compute`` (pulses of 1 to 120 cycles at ten offsets within reads and writes in flight)
+     - A compute-in-reset flag into hclk, ERROR and request drop while it is set, a compute half that takes a request only after seeing it low since its reset, and a probe that starts only at the fifth ``hclk`` edge after the last cancel or fabric-reset edge, so that an acknowledge owed to a dropped request has cleared the synchronizer.
+     - ``reset_compute`` (pulses of 1 to 120 cycles at ten offsets within reads and writes in flight) and ``reset_phase`` (245 ``rst_n`` and ``hresetn`` pulses from 0.2 ns up, across back-to-back accesses at swept clock phases, on clocks that model a late synchronizer capture). A bridge whose probe does not wait fails ``reset_phase``, as a ``[[fault]]`` of sign-off.
    * - R6
      - hresetn one hclk after a request clears the held address and data while the compute half captures them.
      - serious
@@ -251,3 +251,28 @@ The plan of release 2.0 (ECO 1 in the RTL, spare cells and metal-programmable ve
      - moderate
      - A change writes the list of spares that it uses, and the check holds only the unused spares to those rules.
      - checks/spares.tcl, passing in R31 with no list, and tried with a list on a scratch database (checks/README.rst). The first metal-only change will be its first real use.
+
+Review of the release 2.1 repair
+--------------------------------
+
+The repair of the register bridge (the probe's wait after a cancel or a fabric reset) was reviewed against the plan, the interface note and the crossing constraints, with scratch simulations that put delays of up to one period of the capturing clock on every crossing input. About 1.9 million compute resets, 400,000 fabric resets and 36 million accesses at the stated clocks gave no wrong response. The rows below are what it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - B1
+     - With ``test_mode`` high the compute-in-reset flag follows ``rst_n`` without stretching. An ``rst_n`` pulse of 2 ns that spans no ``hclk`` edge at the flag's first flop resets the compute half unseen. The next write gets the empty first answer and completes OKAY without being performed, and a read of the register then returns its reset value.
+     - minor
+     - None in the RTL, because ``test_mode`` serves scan. The interface note requires ``rst_n`` low for at least two ``hclk`` cycles while ``test_mode`` is high.
+     - Scratch simulation only: pulses of 2.6 ns or more passed at 600 offsets each. The bench's ``test_mode`` reset lasts 30 ``clk`` cycles.
+   * - B2
+     - The wait rests on the clock ratio. At ``clk`` periods of 1.3 ns or more, with ``hclk`` at 2.5 ns, an answer still owed to a state-word read reaches the probe, and from about 1.6 ns the fabric raises a request while the compute half still holds the previous one. No wrong data was seen up to 3.75 ns.
+     - minor
+     - The plan states the bounds at the stated clocks (four ``clk`` periods and one ``hclk`` period within four ``hclk`` periods, 6.3 ns against 10 ns; an owed answer within ten ``clk`` periods, before the probe reaches the compute half at 12.5 ns) and that they hold for those clocks only.
+     - Scratch simulations at other ratios; ``reset_phase`` at its own clocks

@@ -427,10 +427,10 @@ The two resets are independent. Every register of a domain takes its reset value
 
 * The slave and the fabric half of the register bridge return to reset, with ``hreadyout`` high, ``hresp`` OKAY, ``irq`` low and no request in flight.
 * The compute domain runs on with its settings, counters, loop state and traffic.
-* A write that was in flight either takes effect or is dropped, and a read in flight is dropped. After the release the bridge sends its probe (section AHB-Lite slave) once the compute half has finished the old request.
+* A write that was in flight either takes effect or is dropped, and a read in flight is dropped. After the release the bridge sends its probe (section AHB-Lite slave) once any acknowledge to the old request has cleared.
 * The first access after the release is taken in the first cycle and answered normally after the probe, since every fabric register leaves reset on the same ``hclk`` edge.
 
-``hresetn`` must be released synchronously to ``hclk``, as AHB systems do. ``rst_n`` may be released at any time, because it passes a two-flop synchronizer. The two resets may also overlap or be asserted together.
+``hresetn`` must be released synchronously to ``hclk``, as AHB systems do. ``rst_n`` may be released at any time, because it passes a two-flop synchronizer. The two resets may also overlap or be asserted together. While ``test_mode`` is high, the compute-in-reset flag follows ``rst_n`` without stretching, so ``rst_n`` must then stay low for at least two ``hclk`` cycles. A shorter pulse can reset the compute domain unseen by the slave, and the next access then gets the empty first answer without being performed.
 
 Memory slots
 ------------

@@ -207,7 +207,7 @@ Clocks and resets
 
 Every control and state register takes a synchronous reset. The reset synchronizers have an asynchronous one, and the bridge's holding registers have none and load only at a request or an acknowledge. Datapath pipeline registers (interpolator windows, coefficients and partial products, the estimator, divider and loop pipelines, the symbol buffer's words) have no reset either, because a valid bit that is reset qualifies every use of their contents. The four-state reset simulation (checks/reset_x.sh) shows that no output is unknown after either reset. Clock gates are ICG cells behind ``mpt_clock_gate``. Their test enable is ``scan_en``, and their enable is forced on while their domain is in reset, so that gated registers see the reset edge.
 
-The register bridge passes a request level from ``hclk`` to ``clk`` and an acknowledge level back, each through a two-flop synchronizer. Address, write data and read data are held stable while they are in flight, so they are qualified by the synchronized request or acknowledge. The fabric's acknowledge synchronizer resets to 1 (busy), and the compute half takes a request only after it has seen the request low since its own reset. The compute-in-reset flag is set asynchronously by ``rst_n`` in a pair of ``hclk`` flops that stretch the event, and the slave uses it only after two further ``hclk`` flops, so that its assertion never lands inside a setup window of the slave's state.
+The register bridge passes a request level from ``hclk`` to ``clk`` and an acknowledge level back, each through a two-flop synchronizer. Address, write data and read data are held stable while they are in flight, so they are qualified by the synchronized request or acknowledge. The fabric's acknowledge synchronizer resets to 1 (busy), and the compute half takes a request only after it has seen the request low since its own reset. The compute-in-reset flag is set asynchronously by ``rst_n`` in a pair of ``hclk`` flops that stretch the event, and the slave uses it only after two further ``hclk`` flops, so that its assertion never lands inside a setup window of the slave's state. After either reset the fabric half sends a probe, a read of ``ID`` whose answer is dropped, before any access. A request that the slave cancels, or that a fabric reset drops, can still be taken by the compute half for three ``clk`` cycles after it falls. Its acknowledge falls one cycle later and needs up to one more ``hclk`` cycle to clear the fabric's synchronizer. The probe therefore starts only at the fifth ``hclk`` edge after the last cancel or reset edge, so that only its own answer can complete it. This holds while four ``clk`` periods and one ``hclk`` period fit in four ``hclk`` periods (6.3 ns against 10 ns). An answer still owed to a state-word read returns within ten ``clk`` periods, before the probe reaches the compute half (12.5 ns). Both bounds are derived for the stated clocks only.
 
 Timing budget
 ~~~~~~~~~~~~~

@@ -483,6 +483,18 @@ def case_reset_compute(taps):
     return stim, ops, block
 
 
+def case_reset_phase(taps):
+    # Settings only. The bench places its own rst_n and hresetn pulses after the end marker.
+    case = Case("reset_phase", 1111)
+    case.write(100, m.LOOP_KP, 1200)
+    case.write(160, m.LOOP_KI, 30)
+    case.write(220, m.POWER_MIN, 0x100)
+    cycle = case.reads(280, [m.LOOP_KP, m.LOOP_KI, m.POWER_MIN, m.STATUS])
+    stim, ops, block = case.run(cycle + 100, taps)
+    expect(not block.symbols and not block.drops, "reset_phase plays no symbol")
+    return stim, ops, block
+
+
 def case_reset_fabric(taps):
     case = Case("reset_fabric", 808, az=-0.2, el=0.25)
     offsets = [2, 0, 1, 3]
@@ -648,6 +660,7 @@ CASES = {
     "pointing": case_pointing,
     "extremes": case_extremes,
     "reset_compute": case_reset_compute,
+    "reset_phase": case_reset_phase,
     "reset_fabric": case_reset_fabric,
     "ecc": case_ecc,
     "ahb": case_ahb,

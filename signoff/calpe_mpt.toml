@@ -8,19 +8,9 @@ odb = "build/calpe_mpt/final.odb"
 gds = "build/calpe_mpt/final.gds"
 
 # HAND-OFF VIEWS
-# Committed from the release run (make views); each run compares them with
-# the ones it has just built.
-[[rebuilt]]
-committed = "views/calpe_mpt.lef"
-built = "build/calpe_mpt/views/calpe_mpt.lef"
-
-[[rebuilt]]
-committed = "views/calpe_mpt_slow.lib"
-built = "build/calpe_mpt/views/calpe_mpt_slow.lib"
-
-[[rebuilt]]
-committed = "views/calpe_mpt_fast.lib"
-built = "build/calpe_mpt/views/calpe_mpt_fast.lib"
+# views/ still holds release 2.0's views, which the repaired bridge does not
+# repeat. Release 2.1's own views and their [[rebuilt]] entries follow its
+# clean run.
 
 # MUTANTS OF ECO 1 AND THE REVISION CELLS
 # Sign-off draws its mutants over the whole RTL and reaches the PILOT_PHASE
@@ -48,4 +38,10 @@ fails = "bench"
 
 [[fault]]
 patch = "signoff/faults/revision_bit0_inverted.patch"    # caught by the ID reads of ahb and reset_compute
+fails = "bench"
+
+# BRIDGE PROBE WAIT
+# Release 2.0's bridge, planted back: the reset_phase run must catch it.
+[[fault]]
+patch = "signoff/faults/bridge_probe_no_wait.patch"      # caught by the stale acknowledges of reset_phase
 fails = "bench"

@@ -21,6 +21,10 @@ module calpe_mpt_tb;
   localparam real HCLK_OFFSET = 1.13;        // not a multiple of the clk period
   localparam real FLAG_ASSERT = 10.0;        // ns from rst_n falling until the slave must answer ERROR
   localparam real FLAG_RELEASE = 60.0;       // ns from rst_n rising until the slave must answer OKAY again
+  localparam real PHASE_CLK_PERIOD = 0.94;   // reset_phase's clocks (section RESET PHASE)
+  localparam real PHASE_HCLK_PERIOD = 2.1;
+  localparam real PHASE_HCLK_OFFSET = 1.135;
+  localparam int MIN_WAITS = 5;              // wait states of one round trip through the bridge
 
   // OPERATION KINDS
   localparam logic [7:0] OP_WRITE = 8'h01;
@@ -148,6 +152,7 @@ module calpe_mpt_tb;
   string test_name = "";
   string case_root = "tests/cases";
   real   period_ns = 0.94118;
+  real   hclk_ns = 2.5;
   bit    case_loaded = 1'b0;
   int    stim_lines = 0;
   int    op_count = 0;
@@ -175,6 +180,24 @@ module calpe_mpt_tb;
       return text.atoreal();
     end
     return 0.94118;
+  endfunction
+
+  // reset_phase takes its own clocks, or those of +clk_ns and +hclk_ns
+  function automatic bit reset_phase_run();
+    string name;
+    return $value$plusargs("test=%s", name) && name == "reset_phase";
+  endfunction
+
+  function automatic real clk_period();
+    string text;
+    if (reset_phase_run() && $value$plusargs("clk_ns=%s", text)) return text.atoreal();
+    return reset_phase_run() ? PHASE_CLK_PERIOD : read_period();
+  endfunction
+
+  function automatic real hclk_period();
+    string text;
+    if (reset_phase_run() && $value$plusargs("hclk_ns=%s", text)) return text.atoreal();
+    return reset_phase_run() ? PHASE_HCLK_PERIOD : HCLK_PERIOD;
   endfunction
 
   function automatic bit file_present(string path);
@@ -287,7 +310,7 @@ module calpe_mpt_tb;
     longint edge_index;
     real half;
     edge_index = 0;
-    half = read_period() / 2.0;
+    half = clk_period() / 2.0;
     forever begin
       edge_index++;
       #(edge_index * half - $realtime);
@@ -296,9 +319,11 @@ module calpe_mpt_tb;
   end
 
   initial begin : hclk_source
-    #(HCLK_OFFSET);
+    real half;
+    half = hclk_period() / 2.0;
+    #(reset_phase_run() ? PHASE_HCLK_OFFSET : HCLK_OFFSET);
     forever begin
-      #(HCLK_PERIOD / 2.0);
+      #(half);
       hclk = ~hclk;
     end
   end
@@ -310,24 +335,37 @@ module calpe_mpt_tb;
   bit  hresetn_low_at_edge = 1'b1;
   real rst_fall_time = 0.0;
   real rst_rise_time = 0.0;
+  int  rst_fall_edge = 0;                    // hcycle_now when rst_n fell and rose
+  int  rst_rise_edge = 0;
+  real clk_rise_time = 0.0;
+  real hclk_rise_time = 0.0;
 
   always @(posedge clk) begin
     cycle_now++;
     rst_low_at_edge = !rst_n;
+    clk_rise_time = $realtime;
   end
 
   int fabric_reset_edges = 0;
 
   always @(posedge hclk) begin
     hcycle_now++;
+    hclk_rise_time = $realtime;
     hresetn_low_at_edge = !hresetn;
     if (!hresetn) begin
       fabric_reset_edges++;
     end
   end
 
-  always @(negedge rst_n) rst_fall_time = $realtime;
-  always @(posedge rst_n) rst_rise_time = $realtime;
+  always @(negedge rst_n) begin
+    rst_fall_time = $realtime;
+    rst_fall_edge = hcycle_now;
+  end
+
+  always @(posedge rst_n) begin
+    rst_rise_time = $realtime;
+    rst_rise_edge = hcycle_now;
+  end
 
   // STREAM STATE
   int offered [4] = '{0, 0, 0, 0};
@@ -582,6 +620,9 @@ module calpe_mpt_tb;
     logic [31:0] rdata;
     real         start_time;
     real         end_time;
+    int          waits;          // data-phase cycles with hreadyout low before an OKAY
+    int          address_edge;   // hcycle_now after the edge that takes the address phase
+    int          end_edge;       // hcycle_now after the edge that raises hreadyout for the last time
   } ahb_result_t;
 
   int accepted_count = 0;      // address phases taken, for resets timed on an access
@@ -618,6 +659,9 @@ module calpe_mpt_tb;
     result.end_time = $realtime;
     result.reset_during = !rst_n;
     result.after_release = rst_n && ($realtime - rst_rise_time) < FLAG_RELEASE;
+    result.waits = 0;
+    result.address_edge = 0;
+    result.end_edge = 0;
     error_open = 1'b0;
     first_data = 1'b1;
     slots = 0;
@@ -635,6 +679,7 @@ module calpe_mpt_tb;
     end
 
     // DATA PHASE
+    result.address_edge = hcycle_now + 1;
     if (hresetn && slots < ACCESS_TIMEOUT) begin
       accepted_count++;
       forever begin
@@ -678,6 +723,7 @@ module calpe_mpt_tb;
             result.rdata = hrdata;
             break;
           end
+          result.waits++;
         end
       end
     end
@@ -686,6 +732,7 @@ module calpe_mpt_tb;
     htrans = HTRANS_IDLE;
     hwrite = 1'b0;
     result.end_time = $realtime;
+    result.end_edge = hcycle_now;
     if (!hresetn || fabric_reset_edges != resets_at_start) begin
       result.aborted = 1'b1;
     end else if (slots >= ACCESS_TIMEOUT) begin
@@ -1494,6 +1541,390 @@ module calpe_mpt_tb;
     write_reg(REG_IRQ_ENABLE, 32'h0, "fabric reset");
   endtask
 
+  // DIRECTED: RESET PHASE
+  // The run's clocks are a model of the synchronizer capture edge, not the design's clocks. Zero-delay
+  // simulation at 2.66 clk cycles to an hclk cycle never captures the bridge's request and acknowledge
+  // both one edge late, as input delays in the layout can, so hclk runs at 2.23 clk cycles here. Half
+  // periods of 470 and 1,050 ps, with hclk started at 1,135 ps, keep every clk edge 5 ps or more from
+  // every hclk edge and put the rising edges' phases on a 20 ps grid.
+  localparam int PHASE_SHORT = 96;
+  localparam int PHASE_ANY = 68;
+  localparam int PHASE_FLIGHT = 36;
+  localparam int PHASE_FABRIC = 45;
+  localparam int PHASE_DIRECTED_CYCLES = 320000;
+  localparam int PHASE_SEARCH = 48;          // hclk edges searched for the wanted clk phase
+  localparam int STEP_RETRIES = 40;
+  localparam real EDGE_CLEARANCE = 0.01;     // ns between an rst_n edge and every clock edge
+
+  typedef struct packed {
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } step_t;
+
+  // The first eight are written before every pulse
+  localparam int PHASE_WRITABLE = 8;
+  logic [11:0] phase_registers [10] = '{REG_LOOP_KP, REG_LOOP_KI, REG_POWER_MIN, REG_PRBS_SEED, REG_PILOT_PHASE,
+                                       REG_CONTROL, REG_SLOPE_AZ, REG_INTEG_EL, REG_ID, REG_STATUS};
+
+  logic [31:0] after_reset [REGISTERS];      // register view after the scenario's compute reset
+  logic [31:0] either_value [REGISTERS];     // written by an access that hresetn cut
+  bit          either_open [REGISTERS];
+  step_t       phase_first;
+  step_t       phase_steps [$];
+  string       scenario_name = "";
+  real         scenario_start = 0.0;
+  bit          scenario_fabric = 1'b0;
+  int          scenario_errors = 0;
+  bit          first_okay_seen = 1'b0;
+  int          scenarios_run = 0;
+  int          scenarios_failed = 0;
+  int          okay_waits_min = 1000;
+  int          first_waits_min = 1000;
+  int          first_waits_max = 0;
+
+  // Pulse at an exact time, or a number of hclk edges after an access is taken
+  int  timed_requests = 0;
+  bit  timed_fabric = 1'b0;
+  int  timed_after = -1;
+  int  timed_edges = 0;
+  real timed_offset = 0.0;
+  real timed_width = 0.0;
+  int  timed_length = 0;
+  bit  timed_done = 1'b1;
+
+  function automatic real fraction(real value);
+    return value - $floor(value);
+  endfunction
+
+  function automatic real edge_distance(real when, real base, real step);
+    real phase;
+    phase = when - base - step * $floor((when - base) / step);
+    return phase < step - phase ? phase : step - phase;
+  endfunction
+
+  // An rst_n edge on a clock edge would race in the netlists' zero-delay clock trees
+  function automatic real clear_of_edges(real when);
+    real moved;
+    moved = when;
+    for (int tries = 0; tries < 8; tries++) begin
+      if (edge_distance(moved, clk_rise_time, period_ns / 2.0) >= EDGE_CLEARANCE
+          && edge_distance(moved, hclk_rise_time, hclk_ns / 2.0) >= EDGE_CLEARANCE) begin
+        break;
+      end
+      moved += 2.0 * EDGE_CLEARANCE;
+    end
+    return moved;
+  endfunction
+
+  // Time from the given instant to the next rising clk edge
+  function automatic real clk_phase(real when);
+    return period_ns - fraction((when - clk_rise_time) / period_ns) * period_ns;
+  endfunction
+
+  task automatic timed_pulse();
+    real fall;
+    if (timed_after >= 0) begin
+      wait (accepted_count > timed_after);
+      repeat (timed_edges) @(posedge hclk);
+    end
+    if (timed_fabric) begin
+      #(0.5);
+      hresetn = 1'b0;
+      repeat (timed_length) @(posedge hclk);
+      #(0.5);
+      hresetn = 1'b1;
+    end else begin
+      fall = clear_of_edges(timed_after >= 0 ? $realtime + timed_offset : timed_offset);
+      #(fall - $realtime);
+      rst_n = 1'b0;
+      #(clear_of_edges($realtime + timed_width) - $realtime);
+      rst_n = 1'b1;
+    end
+    timed_done = 1'b1;
+  endtask
+
+  initial begin : timed_pulse_agent
+    int served;
+    served = 0;
+    forever begin
+      wait (timed_requests != served);
+      served = timed_requests;
+      timed_pulse();
+    end
+  end
+
+  // A legal value that differs from the reset value and, nearly always, from every other register
+  function automatic logic [31:0] phase_value(logic [11:0] address, int tag);
+    logic [31:0] mix;
+    mix = (32'(tag) * 32'h9E37_79B1) ^ {address, address, 8'h5A};
+    case (address)
+      REG_CONTROL: return 32'(tag % 3);
+      REG_PRBS_SEED: return 32'(1 + tag % 2046);
+      REG_PILOT_PHASE: return 32'(1 + tag % 3);
+      REG_LOOP_KP, REG_LOOP_KI: return {16'h0, 1'b1, mix[14:0]};
+      REG_SLOPE_AZ: return {{12{mix[19]}}, mix[19:1], 1'b1};
+      REG_POWER_MIN: return {mix[31:1], 1'b0};
+      default: return mix | 32'h1;
+    endcase
+  endfunction
+
+  function automatic step_t read_step(logic [11:0] address);
+    return {1'b0, address, 32'h0};
+  endfunction
+
+  function automatic step_t write_step(logic [11:0] address, int tag);
+    return {1'b1, address, phase_value(address, tag)};
+  endfunction
+
+  // ERROR only while the compute-in-reset flag may be set, OKAY in flight only by the second hclk edge
+  // after rst_n falls, a full round trip before every OKAY, and the addressed register's value from
+  // before or after the reset.
+  function automatic void judge_access(step_t step, ahb_result_t result);
+    bit fallen;
+    bit risen;
+    bit early;
+    int index;
+    logic [31:0] expected;
+    string text;
+    string source;
+
+    index = register_index(step.address);
+    text = $sformatf("%s: %s", scenario_name, access_text(step.write, step.address, step.data));
+    if (result.aborted) begin
+      if (step.write) begin
+        either_open[index] = 1'b1;
+        either_value[index] = step.data;
+      end
+      return;
+    end
+
+    fallen = !scenario_fabric && rst_fall_time > scenario_start;
+    risen = fallen && rst_n && rst_rise_time > rst_fall_time;
+    if (result.error) begin
+      if (!fallen || (risen && result.address_edge > rst_rise_edge + 4)) begin
+        fail($sformatf("%s answered ERROR, address phase %0d hclk edges after rst_n rose", text,
+                       fallen ? result.address_edge - rst_rise_edge : 0));
+      end
+      return;
+    end
+
+    early = !fallen || result.end_edge <= rst_fall_edge + 2;
+    if (!early && !(risen && result.address_edge > rst_rise_edge + 4)) begin
+      fail($sformatf("%s answered OKAY, address phase %0d and response %0d hclk edges after rst_n fell", text,
+                     result.address_edge - rst_fall_edge, result.end_edge - rst_fall_edge));
+    end
+    if (result.waits < MIN_WAITS) begin
+      fail($sformatf("%s answered OKAY after %0d wait states", text, result.waits));
+    end
+    if (result.waits < okay_waits_min) okay_waits_min = result.waits;
+    if (fallen && !early && !first_okay_seen) begin
+      first_okay_seen = 1'b1;
+      if (result.waits < first_waits_min) first_waits_min = result.waits;
+      if (result.waits > first_waits_max) first_waits_max = result.waits;
+    end
+
+    if (step.write) begin
+      if (early) shadow[index] = step.data;
+      else after_reset[index] = step.data;
+      either_open[index] = 1'b0;
+      return;
+    end
+    if (either_open[index]) begin
+      if (result.rdata === either_value[index]) shadow[index] = either_value[index];
+      either_open[index] = 1'b0;
+    end
+    expected = early ? shadow[index] : after_reset[index];
+    if (result.rdata !== expected) begin
+      source = !fallen ? "" : early ? ", from before the reset" : ", after the reset";
+      fail($sformatf("%s returned %h, expected %h%s, after %0d wait states", text, result.rdata, expected, source,
+                     result.waits));
+    end
+  endfunction
+
+  // An access refused with ERROR is repeated back to back. After hresetn the chain goes on in the first
+  // cycle with hresetn high.
+  task automatic run_step(step_t step, bit retry);
+    ahb_result_t result;
+    int attempts;
+    attempts = 0;
+    forever begin
+      ahb_transfer(step.write, step.address, step.data, HSIZE_WORD, result);
+      judge_access(step, result);
+      if (result.aborted) begin
+        while (!hresetn) @(negedge hclk);
+        break;
+      end
+      if (!retry || !result.error) break;
+      attempts++;
+      if (attempts > STEP_RETRIES) begin
+        fail($sformatf("%s: %s still refused after %0d attempts", scenario_name,
+                       access_text(step.write, step.address, step.data), attempts));
+        break;
+      end
+    end
+  endtask
+
+  // Chains: reads after a read of LOOP_KI, writes with LOOP_KP written three times, ID polled, and a mix
+  task automatic build_chain(int pattern, int tag);
+    logic [11:0] reads [$];
+    phase_steps.delete();
+    case (pattern % 4)
+      0: begin
+        phase_first = read_step(REG_LOOP_KI);
+        reads = '{REG_POWER_MIN, REG_CONTROL, REG_STATUS, REG_PRBS_SEED, REG_LOOP_KI, REG_PILOT_PHASE, REG_ID,
+                  REG_LOOP_KP};
+      end
+      1: begin
+        phase_first = write_step(REG_LOOP_KI, tag);
+        phase_steps = '{write_step(REG_POWER_MIN, tag + 1), write_step(REG_LOOP_KP, tag + 2),
+                        write_step(REG_PRBS_SEED, tag + 3), write_step(REG_LOOP_KP, tag + 4),
+                        write_step(REG_SLOPE_AZ, tag + 5), write_step(REG_LOOP_KP, tag + 6)};
+        reads = '{REG_LOOP_KP, REG_LOOP_KI, REG_POWER_MIN};
+      end
+      2: begin
+        phase_first = read_step(REG_ID);
+        reads = '{REG_ID, REG_POWER_MIN, REG_ID, REG_CONTROL, REG_PILOT_PHASE, REG_PRBS_SEED};
+      end
+      default: begin
+        phase_first = write_step(REG_POWER_MIN, tag);
+        phase_steps = '{read_step(REG_PRBS_SEED), write_step(REG_LOOP_KI, tag + 1), read_step(REG_LOOP_KI),
+                        write_step(REG_CONTROL, tag + 2), read_step(REG_POWER_MIN), read_step(REG_CONTROL),
+                        read_step(REG_ID), write_step(REG_INTEG_EL, tag + 3), read_step(REG_INTEG_EL)};
+      end
+    endcase
+    foreach (reads[i]) phase_steps.push_back(read_step(reads[i]));
+  endtask
+
+  task automatic begin_scenario(string name, bit fabric, int tag);
+    scenario_name = name;
+    scenario_fabric = fabric;
+    scenario_start = $realtime;
+    scenario_errors = errors;
+    first_okay_seen = 1'b0;
+    foreach (after_reset[i]) after_reset[i] = reset_value(register_list[i]);
+    after_reset[register_index(REG_STATUS)] = WARM_UP_BIT;
+    foreach (either_open[i]) either_open[i] = 1'b0;
+
+    // Registers away from their reset values, and a read as the bridge's last answer
+    for (int i = 0; i < PHASE_WRITABLE; i++) begin
+      run_step(write_step(phase_registers[i], tag + i), 1'b0);
+    end
+    run_step(read_step(REG_LOOP_KP), 1'b0);
+  endtask
+
+  task automatic end_scenario();
+    while (!timed_done) idle_slot();
+    foreach (phase_registers[i]) run_step(read_step(phase_registers[i]), 1'b1);
+    if (!scenario_fabric) begin
+      foreach (shadow[i]) shadow[i] = after_reset[i];
+    end
+    scenarios_run++;
+    if (errors != scenario_errors) begin
+      scenarios_failed++;
+      note($sformatf("%s fails with %0d errors", scenario_name, errors - scenario_errors));
+    end
+  endtask
+
+  // rst_n falls `lead` ns ahead of an hclk edge H1 chosen for the clk phase after it, and the chain's first
+  // access has its address phase at H1
+  task automatic pulse_at_edge(int index, real width, real lead, real target, int pattern, int gap);
+    real edge_time;
+    real best;
+    real candidate;
+    real distance;
+
+    begin_scenario($sformatf("reset_phase %0d", index), 1'b0, 16 * index);
+    build_chain(pattern, 16 * index + 8);
+    best = period_ns;
+    edge_time = 0.0;
+    for (int n = 3; n < 3 + PHASE_SEARCH; n++) begin
+      candidate = hclk_rise_time + n * hclk_ns;
+      distance = clk_phase(candidate) - target;
+      if (distance < 0.0) distance = -distance;
+      if (period_ns - distance < distance) distance = period_ns - distance;
+      if (distance < best) begin
+        best = distance;
+        edge_time = candidate;
+      end
+    end
+    scenario_name = $sformatf("reset_phase %0d (rst_n %0.2f ns from %0.3f ns ahead of H1, clk edge %0.3f ns after H1, chain %0d, gap %0d)",
+                              index, width, lead, clk_phase(edge_time), pattern, gap);
+
+    timed_fabric = 1'b0;
+    timed_after = -1;
+    timed_offset = edge_time - lead;
+    timed_width = width;
+    timed_done = 1'b0;
+    timed_requests++;
+    while ($realtime < edge_time - hclk_ns) idle_slot();
+    run_step(phase_first, 1'b0);
+    repeat (gap) idle_slot();
+    foreach (phase_steps[i]) run_step(phase_steps[i], 1'b1);
+    end_scenario();
+  endtask
+
+  // rst_n or hresetn asserted some hclk edges after an access of a back-to-back chain is taken
+  task automatic pulse_in_chain(int index, bit fabric, int access, int edges, real offset, real width, int length,
+                                int pattern);
+    begin_scenario(fabric ? $sformatf("reset_phase %0d (hresetn %0d cycles, %0d edges after access %0d, chain %0d)",
+                                      index, length, edges, access, pattern)
+                          : $sformatf("reset_phase %0d (rst_n %0.2f ns, %0d edges and %0.3f ns after access %0d, chain %0d)",
+                                      index, width, edges, offset, access, pattern), fabric, 16 * index);
+    build_chain(pattern, 16 * index + 8);
+    timed_fabric = fabric;
+    timed_after = accepted_count + access;
+    timed_edges = edges;
+    timed_offset = offset;
+    timed_width = width;
+    timed_length = length;
+    timed_done = 1'b0;
+    timed_requests++;
+    run_step(phase_first, 1'b1);
+    foreach (phase_steps[i]) run_step(phase_steps[i], 1'b1);
+    end_scenario();
+  endtask
+
+  task automatic directed_reset_phase();
+    real short_widths [7] = '{0.2, 0.5, 0.9, 1.3, 1.8, 1.9, 2.0};
+    real widths [17] = '{0.2, 0.7, 1.0, 1.8, 2.0, 2.3, 2.6, 3.2, 4.4, 5.0, 5.7, 6.5, 7.5, 8.4, 12.0, 20.0, 60.0};
+    int lengths [5] = '{1, 2, 3, 4, 6};
+    int index;
+    real width;
+    real lead;
+
+    foreach (shadow[i]) shadow[i] = reset_value(register_list[i]);
+    shadow[register_index(REG_STATUS)] = WARM_UP_BIT;
+    index = 0;
+
+    // rst_n falls and rises between two hclk edges, clk phase swept
+    for (int s = 0; s < PHASE_SHORT; s++) begin
+      width = short_widths[s % 7];
+      lead = width + 0.02 + (hclk_ns - width - 0.04) * fraction(0.5 + s * 0.618034);
+      pulse_at_edge(index++, width, lead, period_ns * (s + 0.5) / PHASE_SHORT, s % 4, (s / 4) % 3);
+    end
+
+    // Any length, falling anywhere in the hclk cycle
+    for (int s = 0; s < PHASE_ANY; s++) begin
+      pulse_at_edge(index++, widths[s % 17], hclk_ns * (0.02 + 0.96 * fraction(s * 0.7548777)),
+                    period_ns * fraction(0.25 + s * 0.5698403), (s + 1) % 4, s % 3);
+    end
+
+    // In a back-to-back chain
+    for (int s = 0; s < PHASE_FLIGHT; s++) begin
+      pulse_in_chain(index++, 1'b0, s % 3, (s * 7) % 9, hclk_ns * (0.02 + 0.96 * fraction(s * 0.381966)),
+                     widths[(s * 5) % 17], 0, s % 4);
+    end
+    for (int s = 0; s < PHASE_FABRIC; s++) begin
+      pulse_in_chain(index++, 1'b1, s % 3, s % 9, 0.0, 0.0, lengths[s % 5], (s / 3) % 4);
+    end
+
+    note($sformatf("reset_phase: %0d scenarios, %0d failing, OKAY after %0d wait states or more", scenarios_run,
+                   scenarios_failed, okay_waits_min));
+    note($sformatf("reset_phase: first OKAY after a compute reset after %0d to %0d wait states", first_waits_min,
+                   first_waits_max));
+  endtask
+
   // BUS THREAD
   task automatic run_bus();
     idle_slot();
@@ -1522,6 +1953,7 @@ module calpe_mpt_tb;
         directed_test_mode_reset();
       end
       "reset_fabric": directed_fabric_reset();
+      "reset_phase": directed_reset_phase();
       "ecc": begin
         finish_windows();
         window_sweep();
@@ -1552,7 +1984,7 @@ module calpe_mpt_tb;
 
   initial begin : watchdog
     wait (case_loaded);
-    #((end_cycle + RESET_CYCLES + DIRECTED_CYCLES) * period_ns);
+    #((end_cycle + RESET_CYCLES + (reset_phase_run() ? PHASE_DIRECTED_CYCLES : DIRECTED_CYCLES)) * period_ns);
     fail($sformatf("watchdog: run not finished by cycle %0d", cycle_now));
     $display("BENCH FAIL %0d errors", errors);
     $finish;
@@ -1564,7 +1996,8 @@ module calpe_mpt_tb;
     real throughput;
     int offered_max;
 
-    period_ns = read_period();
+    period_ns = clk_period();
+    hclk_ns = hclk_period();
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test=<case> given");
     end
