@@ -8,9 +8,19 @@ odb = "build/calpe_mpt/final.odb"
 gds = "build/calpe_mpt/final.gds"
 
 # HAND-OFF VIEWS
-# views/ still holds release 2.0's views, which the repaired bridge does not
-# repeat. Release 2.1's own views and their [[rebuilt]] entries follow its
-# clean run.
+# Committed from the release run (make views); each run compares them with
+# the ones it has just built.
+[[rebuilt]]
+committed = "views/calpe_mpt.lef"
+built = "build/calpe_mpt/views/calpe_mpt.lef"
+
+[[rebuilt]]
+committed = "views/calpe_mpt_slow.lib"
+built = "build/calpe_mpt/views/calpe_mpt_slow.lib"
+
+[[rebuilt]]
+committed = "views/calpe_mpt_fast.lib"
+built = "build/calpe_mpt/views/calpe_mpt_fast.lib"
 
 # MUTANTS OF ECO 1 AND THE REVISION CELLS
 # Sign-off draws its mutants over the whole RTL and reaches the PILOT_PHASE
