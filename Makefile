@@ -66,6 +66,9 @@ inputs_cts := flow/setup.tcl flow/cts.tcl flow/clock_balance.tcl flow/scan_order
 inputs_route := flow/setup.tcl flow/route.tcl constraints/func.sdc
 inputs_eco := flow/setup.tcl flow/eco.tcl flow/extract.tcl constraints/func.sdc
 inputs_final := flow/setup.tcl flow/final.tcl constraints/func.sdc
+inputs_extract := flow/setup.tcl flow/extract.tcl
+inputs_gds := flow/gds.sh
+inputs_views := flow/setup.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: FORCE
 FORCE:
@@ -116,7 +119,7 @@ route: $(BUILD)/5_route.odb
 
 # ECO
 # Repair on the extracted routed design, then the touched nets rerouted.
-$(BUILD)/5_route.spef: $(BUILD)/5_route.odb flow/extract.tcl
+$(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(STAMPS)/extract
 	EXTRACT_STAGE=5_route $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/5_extract.log 2>&1
 
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.spef $(STAMPS)/eco
@@ -128,7 +131,7 @@ eco: $(BUILD)/5_eco.odb
 $(BUILD)/final.odb: $(BUILD)/5_eco.odb $(STAMPS)/final
 	$(OPENROAD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1
 
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.sh
+$(BUILD)/final.gds: $(BUILD)/final.odb $(STAMPS)/gds
 	flow/gds.sh $(BUILD) > $(BUILD)/logs/6_gds.log 2>&1
 
 final: $(BUILD)/final.gds
@@ -167,7 +170,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/views/calpe_mpt_fast.lib
 # database. Each corner's timing model is written in a session of its own.
 # A session that fails removes its model, so that make runs it again.
 VIEWS := $(BUILD)/views
-$(VIEWS)/calpe_mpt_slow.lib: $(BUILD)/final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc
+$(VIEWS)/calpe_mpt_slow.lib: $(BUILD)/final.gds $(STAMPS)/views
 	mkdir -p $(BUILD)/logs
 	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(BUILD)/logs/7_views_slow.log 2>&1 || { rm -f $@; exit 1; }
 
