@@ -1,7 +1,7 @@
 Calpe-MPT integration notes
 ===========================
 
-Calpe-MPT is hardened as one flat ASAP7 macro, ``calpe_mpt``, of 231.606 x 146.070 um with eight SRAMs inside, 295 signal pins on M4 and M5 and its supply pins on M9. The SoC places two copies, one per tracked beam. The ports and registers are specified in the Calpe-MPT interface note and the function in the Calpe-MPT plan. Release 2.0 is the present base: the function of release 1.2 built afresh from RTL, with spare cells and a version field set in metal, in release 1.1's outline and pins. Figures here come from the release run R25 of release 1.1 (``make signoff`` from a clean checkout, SIGNOFF PASS) unless another run is named, and those that rest on the SRAMs' typical-only views are estimates. Release 2.0's own run R31 (SIGNOFF PASS) differs from R25 by 3.3 ps of setup at SS (+5.3 against +8.6 ps), 0.6 ps of hold at FF (+7.2 against +7.8 ps), 1.1 ps of mean clock arrival at SS (269.3 against 270.4 ps) and 40.0 um² of cell area (9,397.2 against 9,357.2), with the same power to 0.01 mW, so the figures of R25 stand for it except where this note gives R31's.
+Calpe-MPT is hardened as one flat ASAP7 macro, ``calpe_mpt``, of 231.606 x 146.070 um with eight SRAMs inside, 295 signal pins on M4 and M5 and its supply pins on M9. The SoC places two copies, one per tracked beam. The ports and registers are specified in the Calpe-MPT interface note and the function in the Calpe-MPT plan. Release 2.1 is the present base: release 2.0 (the function of release 1.2 built afresh from RTL, with spare cells and a version field set in metal, in release 1.1's outline and pins) with the register bridge's probe wait after a reset, built from RTL again. Figures here come from the release run R25 of release 1.1 (``make signoff`` from a clean checkout, SIGNOFF PASS) unless another run is named, and those that rest on the SRAMs' typical-only views are estimates. Release 2.0's own run R31 (SIGNOFF PASS) differs from R25 by 3.3 ps of setup at SS (+5.3 against +8.6 ps), 0.6 ps of hold at FF (+7.2 against +7.8 ps), 1.1 ps of mean clock arrival at SS (269.3 against 270.4 ps) and 40.0 um² of cell area (9,397.2 against 9,357.2), with the same power to 0.01 mW, so the figures of R25 stand for it except where this note gives R31's. Release 2.1's run R32 (SIGNOFF PASS) reads +1.2 ps of setup at SS, +8.3 ps of hold at FF, 261.4 ps of mean clock arrival at SS, 9,389.0 um² of cell area and 66.00 mW, and its pins and outline are release 2.0's.
 
 Two copies
 ----------
@@ -322,9 +322,9 @@ The block has full scan in nine chains. ``scan_en`` high shifts the chains, and 
      - 872 each (865 before release 2.0's spare flops)
    * - 8
      - ``hclk``
-     - 98
+     - 101
 
-The chains hold 7,074 scan flops in release 2.0 (R31): 7,018 of the logic and the 56 spare flops. The four flops of the two reset synchronizers (compute reset and compute-in-reset flag) have an asynchronous reset and no scan twin, and are left out. The tree stage orders each chain again by clock leaf, from later to earlier arrival between leaves, and then writes the order of every chain to ``build/calpe_mpt/scan_chains.txt`` by tracing it from its ``scan_in`` port. The test program must take the order from that file of the build it tests, since the order follows the tree. The chains carry 18,435 um of wire between flops and 2,322 um to and from the ports (run R25's tree stage; 15,034 and 2,139 um in placement order). A shift simulation that loads a distinct value into every flop and checks each flop against the file passes through all nine chains on R25 (checks/scan_shift.sh). Only functional and shift mode are signed off, so capture with ``test_mode`` high is not timed as a mode of its own.
+The chains hold 7,077 scan flops in release 2.1 (R32): 7,021 of the logic and the 56 spare flops. The four flops of the two reset synchronizers (compute reset and compute-in-reset flag) have an asynchronous reset and no scan twin, and are left out. The tree stage orders each chain again by clock leaf, from later to earlier arrival between leaves, and then writes the order of every chain to ``build/calpe_mpt/scan_chains.txt`` by tracing it from its ``scan_in`` port. The test program must take the order from that file of the build it tests, since the order follows the tree. The chains carry 18,435 um of wire between flops and 2,322 um to and from the ports (run R25's tree stage; 15,034 and 2,139 um in placement order). A shift simulation that loads a distinct value into every flop and checks each flop against the file passes through all nine chains on R25 (checks/scan_shift.sh). Only functional and shift mode are signed off, so capture with ``test_mode`` high is not timed as a mode of its own.
 
 Spare cells and version field
 -----------------------------
@@ -400,6 +400,6 @@ Views
 
 The kit's extraction rules have a single RC corner, so both Liberty models and sign-off at every corner use the same SPEF and differ only in their cells. The SRAMs have one typical view each, which both models take without a derate. Every arc that passes through an SRAM in the Liberty models, the SRAMs' power, and the IR drop therefore rest on typical-only data and are estimates. The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival, so they run only where that command is installed, and elsewhere the budgets above stand in for them.
 
-The abstract LEF and both Liberty models of release 2.0 were written by R31 and are committed in ``views/``. Those of releases 1.1 and 1.2 stay in their commits (README, section Release 2.0). Sign-off's rebuilt check holds each later build to the committed files. The GDS, the netlists, the SPEF and the SDC files are built by the same commands and are not committed. Release 2.0's abstract has release 1.1's size and pin shapes (checks/lef_frozen.py), and differs from it only in its obstructions.
+The abstract LEF and both Liberty models of release 2.1 were written by R32 and are committed in ``views/``. Those of releases 1.1, 1.2 and 2.0 stay in their commits (README, section Release 2.0). Sign-off's rebuilt check holds each later build to the committed files. The GDS, the netlists, the SPEF and the SDC files are built by the same commands and are not committed. Release 2.1's abstract has release 1.1's size and pin shapes (checks/lef_frozen.py), and differs from it only in its obstructions.
 
-Run R31 read release 2.0's abstract and each Liberty model back under a netlist with two copies, one session a corner, as R18 and R28 did for the releases before. Every signal pin of both copies was connected. Against the port budgets, with the SoC's port registers clocked at the middle of each model's insertion (253.3 ps for ``clk`` at SS, 157.5 ps at FF), the tightest slacks were +176.8 ps of setup at SS (steering) and +25.1 ps of hold at FF (AHB inputs). With the port registers clocked at zero latency instead, the steering outputs miss setup by 76.6 ps at SS and the FFT inputs miss hold by 174.5 ps at SS, so the SoC's tree must allow for the insertion that the models carry.
+Release 2.1's abstract and each Liberty model were read back under a netlist with two copies, one session a corner, as R18, R28 and R31 did for the releases before (flow/readback.tcl on R32's views). Every signal pin of both copies was connected. Against the port budgets, with the SoC's port registers clocked at the middle of each model's insertion (240.5 ps for ``clk`` at SS, 151.8 ps at FF), the tightest slacks were +185.6 ps of setup at SS (steering) and +37.2 ps of hold at FF (FFT streams). With the port registers clocked at zero latency instead, the steering outputs miss setup by 54.9 ps at SS and the FFT inputs miss hold by 173.0 ps at SS, so the SoC's tree must allow for the insertion that the models carry.

@@ -187,15 +187,15 @@ The wait states of an OKAY access are:
    * - Read of ``SLOPE_AZ``, ``SLOPE_EL``, ``INTEG_AZ`` or ``INTEG_EL``
      - one more than the row that applies, and up to two more again while a loop update holds the read port (its cycles 1 to 4, 9 and 10). A write takes none.
    * - First access after a fabric reset, address phase in the first cycle with ``hresetn`` high
-     - 13 or 14, or 15 when the reset cut an access in flight
+     - 15 or 16, also when the reset cut an access in flight
    * - First OKAY access after a compute reset, polled back to back from the release
-     - 9 to 11 when ``rst_n`` was low for two ``clk`` cycles or more, and at most 14 after a shorter pulse
+     - 13 to 15 when ``rst_n`` was low for one ``hclk`` cycle (2.5 ns) or more, and 13 to 16 after a shorter pulse
    * - Any other access that waits for the probe after either reset
-     - at most 14
+     - at most 16
 
 The spread within a row comes from the phase between the two clocks. A back-to-back access waits longer because the request and acknowledge levels must both return to zero first. An ERROR for an address or size that is not accepted raises no request, so an access after it waits as after an idle bus. A read of a loop state word passes three more ``clk`` registers than other reads on its way to the read port of the loop filter and back, so it answers three ``clk`` cycles later. A loop update holds that port for four cycles in a row and then for two, and software goes before the scrub, so the scrub never delays a read.
 
-After either reset the bridge sends a probe on its own, a read of ``ID`` whose answer is dropped, and an access that arrives meanwhile waits for it. The compute half answers the first request after its own reset without performing it. We need this because a write raised just before the slave sees a compute reset could otherwise be performed after that reset. The probe is normally the request that gets this empty answer. After a fabric reset the probe also takes any acknowledge still owed to the access that the reset dropped.
+After either reset the bridge sends a probe on its own, a read of ``ID`` whose answer is dropped, and an access that arrives meanwhile waits for it. The compute half answers the first request after its own reset without performing it. We need this because a write raised just before the slave sees a compute reset could otherwise be performed after that reset. The probe is normally the request that gets this empty answer. After an ``rst_n`` pulse shorter than one ``hclk`` cycle, a request raised just before the compute-in-reset flag is set can take it instead, and the probe is then performed as a read of ``ID``. The probe's request rises on the fifth ``hclk`` edge after the flag clears, or on the fourth after the first edge with ``hresetn`` high, so that an acknowledge still owed to a request that the reset dropped has cleared and only the probe's own answer can complete it.
 
 ``irq`` is high while any ``STATUS`` sticky bit is set whose bit in ``IRQ_ENABLE`` is set. It is registered on ``clk``, passes a two-flop synchronizer into ``hclk``, and follows a change of either register within three ``hclk`` cycles.
 

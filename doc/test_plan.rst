@@ -1,11 +1,11 @@
 Test plan
 =========
 
-The self-checking testbench ``calpe_mpt_tb`` plays cases that the reference model (``model/gen_cases.py``) writes into ``tests/cases/``, compares the sum beam and the steering bus with the model bit for bit, and adds directed checks from the interface note. It has ten runs, each selected by ``+test=NAME``. The bench and the model are written from the specification, apart from the RTL.
+The self-checking testbench ``calpe_mpt_tb`` plays cases that the reference model (``model/gen_cases.py``) writes into ``tests/cases/``, compares the sum beam and the steering bus with the model bit for bit, and adds directed checks from the interface note. It has eleven runs, each selected by ``+test=NAME``. The bench and the model are written from the specification, apart from the RTL.
 
 Each case holds the per-cycle FFT stimulus, a list of timed operations (AHB reads and writes with expected data, resets of either domain), the expected sum-beam words of every played symbol, and for each played symbol the cycle of its last input bin and the expected steering slopes. The bench measures the latency of every played symbol and prints the largest as ``FIGURE steer_latency_cycles``, and the workload run prints ``FIGURE throughput_pct``.
 
-In every run the bench also checks the framing of the sum beam, a one-cycle ``steer_valid`` with both buses held in between, a latency of at most 1,202 cycles, the two-cycle ERROR response, quiet outputs while either reset is low, and that no control output is unknown. The directed checks of ``reset_compute``, ``reset_fabric`` and ``ahb`` run after the case, with the inputs idle.
+In every run the bench also checks the framing of the sum beam, a one-cycle ``steer_valid`` with both buses held in between, a latency of at most 1,202 cycles, the two-cycle ERROR response, quiet outputs while either reset is low, and that no control output is unknown. The directed checks of ``reset_compute``, ``reset_phase``, ``reset_fabric`` and ``ahb`` run after the case, with the inputs idle.
 
 Runs
 ----
@@ -37,6 +37,9 @@ Runs
    * - ``reset_compute``
      - In the case, a one-cycle ``rst_n`` pulse with a symbol straddling the end of the clear sweep, a 600-cycle pulse during a symbol, and a pulse with the inputs idle, each followed by reads of the reset values. Directed, ten pulses of 1 to 120 cycles at 0 to 30 cycles after the address phase of a write or a read, ERROR while ``rst_n`` is low, polling of ``ID`` until the flag clears (within 60 ns), an exact access after it, the reset values, and ``irq`` low afterwards.
      - R5, R17, S1
+   * - ``reset_phase``
+     - 245 ``rst_n`` pulses of 0.2 to 60 ns and ``hresetn`` pulses of 1 to 6 cycles across back-to-back reads and writes, at swept phases between the clocks. Every OKAY read returns the register's reset value or its last OKAY write, no write is lost, repeated or performed after the reset, ERROR only within the flag's window, and every OKAY has at least five wait states. The run's clocks (``clk`` 0.94 ns, ``hclk`` 2.1 ns) model a synchronizer capture that falls one edge late, which the stated clocks never give in zero-delay simulation.
+     - R5, B2
    * - ``reset_fabric``
      - In the case, ``hresetn`` pulses of 1, 3 and 10 ``hclk`` cycles in mid-traffic, with settings and counters read after each. Directed, ten pulses of 1 to 4 cycles at 0 to 12 cycles after the address phase of a write or a read of ``LOOP_KP``, an access in the first cycle with ``hresetn`` high, ``LOOP_KP`` holding its old or its written value, every other register unchanged, and ``irq`` returning after the release.
      - R6, S2

@@ -318,5 +318,15 @@ Each run that decided something has a record beside this table. Slacks are in ps
      - 0
      - 71,747
      - 9,397
+   * - R32 release 2.1, clean make views, then make signoff
+     - 8cedb34, 5dda6c4
+     - SIGNOFF PASS, own checks pass
+     - +1.2 (extracted)
+     - 0
+     - +8.3 (extracted)
+     - 0
+     - 0
+     - 71,842
+     - 9,389
 
-Records: r01_taps.rst (R01), r02_place_noscan.rst (R02), r03_cts_delay_buffers.rst (R03), r04_sram_pin_access.rst (R04 and R07), r08_first_route.rst (R08), r09_first_signoff.rst (R09), r10_second_signoff.rst (R10), r11_signoff_pass.rst (R11), r12_clock_tree.rst (R12), r13_wire_rc.rst (R13), r14_eco_round.rst (R14), r15_clean_signoff_r11_flow.rst (R15), r16_clean_new_tree.rst (R16), r17_release_signoff.rst (R17), r18_views_readback.rst (R18, the hand-off views of R17 read back), r19_repeatable_build.rst (R19), r20_tree_and_scan_order.rst (R20), r21_new_tree_routed.rst (R21), r22_sram_clock_ahead.rst (R22), r23_hold_cells_clean_build.rst (R23), r24_repeat_from_tree_stage.rst (R24), r25_release_1_1.rst (R25), r26_eco1.rst (R26), r27_release_1_2.rst (R27), r28_release_1_2.rst (R28, release 1.2), r29_release_2_0_route.rst (R29), r30_release_2_0_eco_stop.rst (R30), r31_release_2_0.rst (R31, release 2.0). The figures of R09 to R11, R15 to R17, R23, R25, R26, R28 and R31 are sign-off's own; signoff.csv holds R31's, which the record check compares. R14 drove the ECO stage through a real repair on the R11 database with a raised hold target; R16 and R17 show it closing real setup misses.
+Records: r01_taps.rst (R01), r02_place_noscan.rst (R02), r03_cts_delay_buffers.rst (R03), r04_sram_pin_access.rst (R04 and R07), r08_first_route.rst (R08), r09_first_signoff.rst (R09), r10_second_signoff.rst (R10), r11_signoff_pass.rst (R11), r12_clock_tree.rst (R12), r13_wire_rc.rst (R13), r14_eco_round.rst (R14), r15_clean_signoff_r11_flow.rst (R15), r16_clean_new_tree.rst (R16), r17_release_signoff.rst (R17), r18_views_readback.rst (R18, the hand-off views of R17 read back), r19_repeatable_build.rst (R19), r20_tree_and_scan_order.rst (R20), r21_new_tree_routed.rst (R21), r22_sram_clock_ahead.rst (R22), r23_hold_cells_clean_build.rst (R23), r24_repeat_from_tree_stage.rst (R24), r25_release_1_1.rst (R25), r26_eco1.rst (R26), r27_release_1_2.rst (R27), r28_release_1_2.rst (R28, release 1.2), r29_release_2_0_route.rst (R29), r30_release_2_0_eco_stop.rst (R30), r31_release_2_0.rst (R31, release 2.0), r32_release_2_1.rst (R32, release 2.1). The figures of R09 to R11, R15 to R17, R23, R25, R26, R28, R31 and R32 are sign-off's own; signoff.csv holds R32's, which the record check compares. R14 drove the ECO stage through a real repair on the R11 database with a raised hold target; R16 and R17 show it closing real setup misses.
