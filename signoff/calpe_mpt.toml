@@ -55,3 +55,8 @@ fails = "bench"
 [[fault]]
 patch = "signoff/faults/bridge_probe_no_wait.patch"      # caught by the stale acknowledges of reset_phase
 fails = "bench"
+
+# A probe that waits one hclk edge longer: the wait-state checks must catch it.
+[[fault]]
+patch = "signoff/faults/bridge_probe_wait_five.patch"    # caught by the first accesses after either reset
+fails = "bench"

@@ -347,10 +347,17 @@ module calpe_mpt_tb;
   end
 
   int fabric_reset_edges = 0;
+  int fabric_release_edge = 0;               // first hclk edge with hresetn high after a fabric reset
+  bit fabric_probe_due = 1'b0;               // set at each release, cleared by the next OKAY
+  bit compute_probe_due = 1'b0;
 
   always @(posedge hclk) begin
     hcycle_now++;
     hclk_rise_time = $realtime;
+    if (hresetn && hresetn_low_at_edge) begin
+      fabric_release_edge = hcycle_now;
+      fabric_probe_due = 1'b1;
+    end
     hresetn_low_at_edge = !hresetn;
     if (!hresetn) begin
       fabric_reset_edges++;
@@ -365,6 +372,7 @@ module calpe_mpt_tb;
   always @(posedge rst_n) begin
     rst_rise_time = $realtime;
     rst_rise_edge = hcycle_now;
+    compute_probe_due = 1'b1;
   end
 
   // STREAM STATE
@@ -623,6 +631,7 @@ module calpe_mpt_tb;
     int          waits;          // data-phase cycles with hreadyout low before an OKAY
     int          address_edge;   // hcycle_now after the edge that takes the address phase
     int          end_edge;       // hcycle_now after the edge that raises hreadyout for the last time
+    int          start_cycle;    // cycle_now when the address is driven
   } ahb_result_t;
 
   int accepted_count = 0;      // address phases taken, for resets timed on an access
@@ -633,6 +642,185 @@ module calpe_mpt_tb;
 
   function automatic string access_text(bit write, logic [11:0] address, logic [31:0] data);
     return write ? $sformatf("write %h to %03h", data, address) : $sformatf("read of %03h", address);
+  endfunction
+
+  // WAIT STATES
+  // An OKAY access is held to a row of the wait-state table only when it meets the row's
+  // condition exactly. Accesses cut by a reset, the first one after both resets together and
+  // polls in test_mode, where the compute-in-reset flag is not stretched, are only counted.
+  localparam int IDLE_WAITS_MIN = 5;         // address phase after an idle bus
+  localparam int IDLE_WAITS_MAX = 6;
+  localparam int BACK_WAITS_MIN = 6;         // address phase in the cycle that completes an OKAY
+  localparam int BACK_WAITS_MAX = 7;
+  localparam int FABRIC_WAITS_MIN = 15;      // first access after a fabric reset
+  localparam int FABRIC_WAITS_MAX = 16;
+  localparam int POLL_WAITS_MIN = 13;        // first OKAY polled from the release of rst_n
+  localparam int POLL_WAITS_MAX = 15;
+  localparam int SHORT_POLL_WAITS_MAX = 16;  // the same after a pulse shorter than one hclk cycle
+  localparam int PROBE_WAITS_MAX = 16;       // any other access after a reset
+  localparam int UPDATE_WAITS = 2;           // a loop update holding the loop filter's read port
+  localparam int UPDATE_CYCLES = 40;         // clk cycles after a sum_last, with margin over the update's 32
+  localparam int NO_BOUND = -1;
+
+  typedef enum int {BUS_NONE, BUS_OKAY, BUS_REFUSED, BUS_RESET_ERROR, BUS_ABORTED} bus_outcome_t;
+
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+    ahb_result_t result;
+  } transfer_t;
+
+  // Transfers are judged by a process of their own, because the bus tasks are expanded at every
+  // call and the judgement would otherwise be compiled over a hundred times.
+  transfer_t    finished [$];
+  event         transfer_finished;
+
+  bus_outcome_t bus_last = BUS_NONE;
+  int           bus_end_edge = 0;
+  int           poll_accesses = 0;           // accesses taken since rst_n rose
+  bit           poll_back_to_back = 1'b0;
+  bit           poll_test_mode = 1'b0;
+
+  string wait_rows [$];                      // in order of first use
+  int    wait_count [string];
+  int    wait_min [string];
+  int    wait_max [string];
+  int    wait_low [string];
+  int    wait_high [string];                 // NO_BOUND for accesses that meet no row
+
+  always @(posedge rst_n) begin
+    poll_accesses = 0;
+    poll_back_to_back = 1'b1;
+    poll_test_mode = test_mode;
+  end
+
+  function automatic bit state_word(logic [11:0] address);
+    return address inside {REG_SLOPE_AZ, REG_SLOPE_EL, REG_INTEG_AZ, REG_INTEG_EL};
+  endfunction
+
+  function automatic void count_waits(string row, int low, int high, int waits);
+    if (!wait_count.exists(row)) begin
+      wait_rows.push_back(row);
+      wait_count[row] = 0;
+      wait_min[row] = waits;
+      wait_max[row] = waits;
+      wait_low[row] = low;
+      wait_high[row] = high;
+    end
+    wait_count[row]++;
+    if (waits < wait_min[row]) wait_min[row] = waits;
+    if (waits > wait_max[row]) wait_max[row] = waits;
+  endfunction
+
+  function automatic void judge_waits(transfer_t transfer);
+    bit          write;
+    logic [11:0] address;
+    ahb_result_t result;
+    bit          cut;
+    bit          long_pulse;
+    bit          update_near;
+    int          low;
+    int          high;
+    string       row;
+
+    write = transfer.write;
+    address = transfer.address;
+    result = transfer.result;
+
+    // Polls from the compute release: every access taken after rst_n rises follows the previous
+    // response at once. The first may instead come at the first or second hclk edge after the
+    // rise, since the master drives on the falling edge.
+    if (compute_probe_due && result.address_edge > rst_rise_edge) begin
+      poll_back_to_back = (poll_accesses == 0 || poll_back_to_back)
+                          && (result.address_edge == bus_end_edge + 1
+                              || (poll_accesses == 0 && result.address_edge <= rst_rise_edge + 2));
+      poll_accesses++;
+      poll_test_mode |= test_mode;
+    end
+
+    cut = result.aborted || result.reset_during || rst_rise_time > result.start_time;
+    if (result.error || result.aborted || result.timeout) begin
+      bus_last = result.aborted ? BUS_ABORTED : result.timeout ? BUS_NONE
+                 : mapped(address) && transfer.size == HSIZE_WORD ? BUS_RESET_ERROR : BUS_REFUSED;
+      bus_end_edge = result.end_edge;
+      return;
+    end
+
+    // Row of the table
+    low = 0;
+    high = NO_BOUND;
+    long_pulse = rst_rise_time - rst_fall_time >= hclk_ns;
+    if (cut) begin
+      row = "no row, reset during the access";
+    end else if (compute_probe_due && fabric_probe_due) begin
+      row = "no row, first OKAY after both resets";
+    end else if (fabric_probe_due && result.address_edge == fabric_release_edge) begin
+      row = "first access after a fabric reset";
+      low = FABRIC_WAITS_MIN;
+      high = FABRIC_WAITS_MAX;
+    end else if (compute_probe_due && poll_test_mode) begin
+      row = "no row, first OKAY after a compute reset in test_mode";
+    end else if (compute_probe_due && poll_back_to_back) begin
+      row = long_pulse ? "first OKAY polled from the release of rst_n, low for 2.5 ns or more"
+            : "first OKAY polled from the release of rst_n, low for less than 2.5 ns";
+      low = POLL_WAITS_MIN;
+      high = long_pulse ? POLL_WAITS_MAX : SHORT_POLL_WAITS_MAX;
+    end else if (compute_probe_due || fabric_probe_due) begin
+      row = "other first OKAY after a reset";
+      high = PROBE_WAITS_MAX;
+    end else if (bus_last == BUS_OKAY && result.address_edge == bus_end_edge + 1) begin
+      row = "address phase in the cycle that completes an OKAY";
+      low = BACK_WAITS_MIN;
+      high = BACK_WAITS_MAX;
+    end else if (bus_last inside {BUS_OKAY, BUS_REFUSED}) begin
+      row = "address phase after an idle bus or a refused access";
+      low = IDLE_WAITS_MIN;
+      high = IDLE_WAITS_MAX;
+    end else begin
+      row = "no row, previous access ended by a reset or a time-out";
+    end
+
+    // A state-word read takes one more, and a loop update that may meet it up to two more again
+    if (high != NO_BOUND && !write && state_word(address)) begin
+      update_near = sum_last_seen > 0 && sum_last_cycle + UPDATE_CYCLES >= result.start_cycle;
+      row = {"state-word read, ", row, update_near ? ", loop update possible" : ""};
+      low++;
+      high += update_near ? 1 + UPDATE_WAITS : 1;
+    end
+
+    count_waits(row, low, high, result.waits);
+    if (high != NO_BOUND && (result.waits < low || result.waits > high)) begin
+      fail($sformatf("hclk %0d: %s answered OKAY after %0d wait states, %s allows %0d to %0d", result.end_edge,
+                     access_text(write, address, transfer.wdata), result.waits, row, low, high));
+    end
+
+    if (!cut) begin
+      compute_probe_due = 1'b0;
+      fabric_probe_due = 1'b0;
+    end
+    bus_last = BUS_OKAY;
+    bus_end_edge = result.end_edge;
+  endfunction
+
+  initial begin : wait_judge
+    forever begin
+      @(transfer_finished);
+      while (finished.size() != 0) judge_waits(finished.pop_front());
+    end
+  end
+
+  function automatic void report_waits();
+    string bound;
+    while (finished.size() != 0) judge_waits(finished.pop_front());
+    foreach (wait_rows[i]) begin
+      bound = wait_high[wait_rows[i]] == NO_BOUND ? "not judged"
+              : wait_low[wait_rows[i]] == 0 ? $sformatf("table at most %0d", wait_high[wait_rows[i]])
+              : $sformatf("table %0d to %0d", wait_low[wait_rows[i]], wait_high[wait_rows[i]]);
+      note($sformatf("wait states, %s: %0d OKAY accesses, %0d to %0d (%s)", wait_rows[i], wait_count[wait_rows[i]],
+                     wait_min[wait_rows[i]], wait_max[wait_rows[i]], bound));
+    end
   endfunction
 
   task automatic idle_slot();
@@ -662,6 +850,7 @@ module calpe_mpt_tb;
     result.waits = 0;
     result.address_edge = 0;
     result.end_edge = 0;
+    result.start_cycle = cycle_now;
     error_open = 1'b0;
     first_data = 1'b1;
     slots = 0;
@@ -739,6 +928,10 @@ module calpe_mpt_tb;
       result.timeout = 1'b1;
       fail($sformatf("hclk %0d: no response to the %s in %0d hclk cycles", hcycle_now,
                      access_text(write, address, wdata), ACCESS_TIMEOUT));
+    end
+    if (!reset_phase_run()) begin
+      finished.push_back('{write, address, wdata, size, result});
+      -> transfer_finished;
     end
   endtask
 
@@ -2027,6 +2220,9 @@ module calpe_mpt_tb;
     wait (bus_done);
 
     // REPORT
+    if (!reset_phase_run()) begin
+      report_waits();
+    end
     if (symbols_expected > 0 && steer_index > 0) begin
       note($sformatf("steering latency %0d to %0d cycles over the case's %0d symbols", latency_min, latency_max,
                      symbols_expected));
