@@ -120,4 +120,26 @@ The stages from extraction on, a second time
 
 Before the release run, a fresh clone of the repository beside R32's build folder started the extraction and ECO stages again, because their rules depended on the dates of flow/extract.tcl, flow/gds.sh and flow/views.tcl rather than on content stamps. The run was stopped after it had rewritten 5_route.spef and removed 5_eco.odb. Commit 1e71e82 puts those rules on content stamps, and ``make views`` in R32's clone then ran extraction, the ECO stage, the final stage, the GDS and the views again in 6 minutes. The ECO stage read the same figures and again found nothing to repair. The final netlists, the DEF, the abstract LEF and both Liberty models came out byte-equal to the first build's. The GDS, the SPEF and the SDC differ, the SPEF and SDC at least in their date lines; the GDS was compared only by checksum. The release run judges this second GDS.
 
+Release run
+-----------
+
+Commit c1d631a has R32's views with their ``[[rebuilt]]`` entries, R32's figures in runs/signoff.csv, this record, and the bench's checks of the wait-state table with a second bridge ``[[fault]]`` (a probe that waits one edge longer). None of it is an input of the layout. In a fresh clone of that commit with R32's build folder linked in, ``make signoff SIGNOFF_ARGS=--release THREADS=8`` rebuilt nothing and took 21 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 89 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS calpe_mpt: 31 passed; not applicable: frozen, antenna, levels
+    CHECK lef_abstract PASS
+    CHECK lef_frozen PASS
+    CHECK floorplan PASS
+    CHECK spares PASS
+    CHECK scan_shift PASS
+    CHECK reset_x PASS
+    CHECK vt_mix PASS
+    CHECK clock_skew PASS
+    CHECK hold_buffers PASS
+
+CI on a clean clone of c1d631a passed in 12 minutes 21 seconds (THREADS=4, empty HOME), beside the release run.
+
 Not run or not checked: gate-level simulation with delays, DRC beyond sign-off's 72 windows, and a second clean build to show that this one repeats.

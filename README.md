@@ -14,7 +14,7 @@ Release 2.1 repairs a defect of the register bridge in release 2.0. After an `rs
 - The grid stage's drop estimate stops the flow only at twice the 2% limit, since its worst point moves with the netlist order (runs/r32_release_2_1.rst). Sign-off judges the limit.
 - The extraction, GDS and views rules of the Makefile depend on content stamps, like the stages.
 
-Its figures come from run R32 (runs/r32_release_2_1.rst). `make views THREADS=8` built every stage in a fresh clone of commit 8cedb34 with an empty build folder, and at commit 5dda6c4, which changes no input of the layout, `make signoff SIGNOFF_ARGS=--record THREADS=8` in that clone rebuilt nothing and gives SIGNOFF PASS (28 checks, both modes, SS, TT and FF) with release 2.0's goals, and every own check passes. RELEASE_RUN_SENTENCE
+Its figures come from run R32 (runs/r32_release_2_1.rst). `make views THREADS=8` built every stage in a fresh clone of commit 8cedb34 with an empty build folder, and at commit 5dda6c4, which changes no input of the layout, `make signoff SIGNOFF_ARGS=--record THREADS=8` in that clone rebuilt nothing and gives SIGNOFF PASS (28 checks, both modes, SS, TT and FF) with release 2.0's goals, and every own check passes. Commit c1d631a, which adds the bench's wait-state checks and a second bridge `[[fault]]` to R32's views, entries and record, changes no input of the layout either: on R32's build folder, `make signoff SIGNOFF_ARGS=--release THREADS=8` at that commit rebuilt nothing and gives SIGNOFF PASS under the release bars (31 checks, with the lock, the rebuilt views and the record judged too), and every own check passes again, in 21 minutes.
 
 | Release 2.1 target | Bar | R31 (release 2.0) | R32 (release 2.1) |
 |---|---|---|---|
@@ -51,7 +51,7 @@ Its figures come from run R31, `make signoff SIGNOFF_ARGS=--record THREADS=8` fr
 
 | Release | Signed off by | Commit of the clean run | Commit with its views and record | How to build it |
 |---|---|---|---|---|
-| 2.1 | R32 | 8cedb34 (layout), 5dda6c4 (sign-off) | RELEASE_COMMIT | `make signoff` at RELEASE_COMMIT or later |
+| 2.1 | R32 | 8cedb34 (layout), 5dda6c4 (sign-off) | c1d631a | `make signoff` at c1d631a or later |
 | 2.0 | R31 | 7cccfe6 | 15a39bc | `make signoff` at 15a39bc |
 | 1.2 | R28 | 9df14a0 | ac649f2 | `make signoff` at ac649f2 builds release 1.1 and the ECO level (`make eco1`) into `build/eco1` |
 | 1.1 | R25 | 132e8a2 | 2f8faac | `make signoff` at 2f8faac |
@@ -198,7 +198,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 
 ## Test
 
-`make test` is the test command that CI (`.ci/run`) calls. It runs the model tests, `signoff run signoff/calpe_mpt.toml --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan check (`checks/floorplan.tcl`) and the spare check (`checks/spares.tcl`) on the placed database. A clean run of CI took 11 minutes 59 seconds at commit 15a39bc (THREADS=4, empty HOME), with the release run sharing the machine. Open items would stand in `signoff/pending`, a row each with its reason.
+`make test` is the test command that CI (`.ci/run`) calls. It runs the model tests, `signoff run signoff/calpe_mpt.toml --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan check (`checks/floorplan.tcl`) and the spare check (`checks/spares.tcl`) on the placed database. A clean run of CI took 12 minutes 21 seconds at commit c1d631a (THREADS=4, empty HOME), with the release run sharing the machine. Open items would stand in `signoff/pending`, a row each with its reason.
 
 ## Build
 
