@@ -10,7 +10,8 @@ The picture shows the routed design of release 2.1 (run R32): the memory band in
 
 Release 2.1 repairs a defect of the register bridge in release 2.0. After an `rst_n` pulse shorter than one `hclk` cycle, an acknowledge still owed to a request that the slave had cancelled could complete the probe, and the probe's answer then completed the next access with `ID`'s value or another register's. The probe now starts only at the fifth `hclk` edge after the last cancel or fabric-reset edge, so that only its own answer can complete it (Calpe-MPT plan, section Clocks and resets, with the bound on the clocks). The first access after a reset therefore waits up to two (fabric) or four (compute) more wait states than before (Calpe-MPT interface note, section AHB-Lite slave). Everything else is release 2.0's: function, outline and pins, spare groups and revision cells. `ID` still reads 0x4D50_5402.
 
-- The bench run `reset_phase` pulses `rst_n` and `hresetn` 245 times across back-to-back accesses at swept clock phases. Its clocks (`clk` 0.94 ns, `hclk` 2.1 ns) model a synchronizer capture that falls one edge late, since zero-delay simulation at the stated clocks cannot show the fault. It fails on release 2.0's bridge, which stands in the sign-off configuration as a `[[fault]]` (`faults`, 7 of 7).
+- The bench run `reset_phase` pulses `rst_n` and `hresetn` 245 times across back-to-back accesses at swept clock phases. Its clocks (`clk` 0.94 ns, `hclk` 2.1 ns) model a synchronizer capture that falls one edge late, since zero-delay simulation at the stated clocks cannot show the fault. It fails on release 2.0's bridge, which stands in the sign-off configuration as a `[[fault]]`.
+- The other ten runs hold every access that meets a row of the wait-state table exactly to that row, and a probe that waits one edge longer fails them, as a second `[[fault]]` (`faults`, 8 of 8 in the release run).
 - The grid stage's drop estimate stops the flow only at twice the 2% limit, since its worst point moves with the netlist order (runs/r32_release_2_1.rst). Sign-off judges the limit.
 - The extraction, GDS and views rules of the Makefile depend on content stamps, like the stages.
 
